@@ -348,6 +348,14 @@ acknowledged, and the other side clears itself synchronously.
 No port accepts a transfer while the logic behind it is in reset:
 ``evt_tvalid`` is low, samples are not written, and ring updates are ignored.
 
+A FIFO side that has been cleared stays blocked until the other side has
+acknowledged the clear, which needs the other side's clock. A dsp reset while
+clk_sys is stopped therefore blocks the event FIFO's write side until clk_sys
+runs again, and records raised meanwhile are dropped and counted. Writes made
+before one side has seen the other side's clear are lost with the FIFO. A
+memory write command that is still waiting at a dsp reset is discarded, since
+the reset clears both memories and the controller loads them again.
+
 clk_adc stop
 ~~~~~~~~~~~~
 
