@@ -34,8 +34,8 @@ At 16 MS/s a frame arrives every 2 us, which is 280 clk_dsp cycles at
      - 256 plus at most 14 of fill and drain
    * - FFT
      - 5 radix-2 stages of 16 butterflies, one read and one write per cycle,
-       stalled by FIR writes into buffer A
-     - 160 plus 32 stalls plus 5 stage drains, at most 270
+       giving way to FIR writes into buffer A
+     - 160 plus up to 64 lost cycles plus 5 stage drains, at most 270
    * - Derotator
      - 32 channel samples in channel order, 3 state accesses each
      - 96 plus drain
@@ -257,14 +257,18 @@ Requests that meet on one memory
      - Outcome
    * - coefficients
      - FIR read and ring write command
-     - the FIR wins; the command waits for a cycle the FIR does not read, and
-       is acknowledged after its write
+     - the FIR wins, since it reads every cycle of a frame; the command is
+       written between FIR frames and acknowledged after its write
    * - delay line
      - FIR read and sample write
-     - the sample write wins; the FIR stalls one cycle
+     - the FIR wins; the sample waits in a one-entry holding register (at
+       most 3 cycles) and ``smp_ready`` is low while it is full. The FIR reads
+       each delay-line word once per branch and uses both halves, so the
+       delay line is free in at least 3 of every 8 cycles
    * - FFT buffer A
      - FIR write and FFT access
-     - the FIR write wins; the FFT stalls one cycle
+     - the FIR write wins; the FFT skips its access in that cycle and holds a
+       butterfly back while a FIR write is due
    * - FFT buffer B
      - FFT access and derotator read
      - the FFT wins; the derotator reads in B's free cycles
@@ -275,10 +279,12 @@ Requests that meet on one memory
      - the lane's own reads and writes
      - one master; the order is fixed by the lane
 
-A ring write to a coefficient or state word that the FIR or derotator is using
-in the same frame takes effect for the next word access, so a frame may see the
-old or the new value of that word, and the controller is expected to write
-while the word is not used (for example with the channel disabled).
+A coefficient command therefore takes effect from the next FIR frame. A state
+command takes effect at the next access of its word: a command to a program
+word sets ``reload[k]``, and when it comes after that channel's program word
+was read in the current frame it applies from the next frame. A unit starts a
+frame only after the next unit has taken its previous one, so back-pressure
+from the correlator reaches the FIR and, at worst, the frame input.
 
 Clocks, resets and modes
 ------------------------
