@@ -288,13 +288,13 @@ module prx_lane #(
   end
 
   // post stages
-  logic [11:1] post_valid;
+  logic [12:1] post_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       post_valid <= '0;
     end else begin
-      post_valid <= {post_valid[10:1], data_valid[2] && data_last[2]};
+      post_valid <= {post_valid[11:1], data_valid[2] && data_last[2]};
     end
   end
 
@@ -341,13 +341,31 @@ module prx_lane #(
     product      <= {4'd0, product_low} + {product_high, 4'd0};
   end
 
+  // Low-byte and high-byte passes collect apart, so each add is 25 bits and
+  // the 32-bit power is one add of its own a cycle later.
+  logic [24:0] power_low;
+  logic [24:0] power_high;
+
   always_ff @(posedge clk) begin
     if (post_valid[4]) begin
-      power <= {8'd0, product};
-    end else if (post_valid[5] || post_valid[7]) begin
-      power <= power + {product, 8'd0};
+      power_low <= {1'b0, product};
     end else if (post_valid[6]) begin
-      power <= power + {8'd0, product};
+      power_low <= power_low + {1'b0, product};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (post_valid[5]) begin
+      power_high <= {1'b0, product};
+    end else if (post_valid[7]) begin
+      power_high <= power_high + {1'b0, product};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (post_valid[8]) begin
+      power[7:0]  <= power_low[7:0];
+      power[31:8] <= 24'(power_high) + 24'(power_low[24:8]);
     end
   end
 
@@ -365,7 +383,7 @@ module prx_lane #(
       hold_valid <= 1'b0;
       hold_step  <= 1'b0;
     end else begin
-      if (post_valid[9]) begin
+      if (post_valid[10]) begin
         hold_valid <= 1'b1;
         hold_step  <= 1'b0;
       end else if (write_issue) begin
@@ -376,7 +394,7 @@ module prx_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (post_valid[9]) begin
+    if (post_valid[10]) begin
       hold_select  <= post_select;
       hold_last    <= (post_row == 3'd7) && (post_select == 1'(BANKS - 1));
       hold_row     <= post_row;
@@ -392,7 +410,7 @@ module prx_lane #(
     if (!rst_n) begin
       in_flight <= 2'd0;
     end else begin
-      in_flight <= in_flight + start - post_valid[11];
+      in_flight <= in_flight + start - post_valid[12];
     end
   end
 
@@ -406,8 +424,8 @@ module prx_lane #(
   ) u_peak (
     .clk             (clk),
     .rst_n           (rst_n),
-    .sample_ahead    (post_valid[9]),
-    .sample_valid    (post_valid[10]),
+    .sample_ahead    (post_valid[10]),
+    .sample_valid    (post_valid[11]),
     .sample_local    (local_of(post_row, post_select)),
     .sample_channel  (post_channel),
     .sample_sum      (sum),

@@ -80,12 +80,20 @@ module prx_lane_peak #(
   end
 
   // A flushed peak belongs to the frame before the restart, an expired one
-  // to the frame 63 samples back. The subtraction gets a cycle of its own.
+  // to the frame 63 samples back. The subtraction is split at bit 17: the low
+  // half and its borrow are taken here, the high half's decrement at the
+  // queue.
   logic        report_valid;
   logic [4:0]  report_channel;
-  logic [33:0] report_base;
-  logic [5:0]  report_age;
+  logic [17:0] report_low;
+  logic [16:0] report_high;
   logic [20:0] report_metric;
+  logic [33:0] report_base_next;
+  logic [5:0]  report_age_next;
+  logic [33:0] report_index;
+
+  assign report_base_next = flush ? previous_index : sample_index;
+  assign report_age_next  = flush ? held_age : 6'd63;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,11 +106,13 @@ module prx_lane_peak #(
   always_ff @(posedge clk) begin
     if (sample_valid) begin
       report_channel <= sample_channel;
-      report_base    <= flush ? previous_index : sample_index;
-      report_age     <= flush ? held_age : 6'd63;
+      report_low     <= {1'b0, report_base_next[16:0]} - {12'd0, report_age_next};
+      report_high    <= report_base_next[33:17];
       report_metric  <= held_sum;
     end
   end
+
+  assign report_index = {report_high - {16'd0, report_low[17]}, report_low[16:0]};
 
   // record queue of {channel, index, metric}
   logic [1:0][59:0] queue;
@@ -133,7 +143,7 @@ module prx_lane_peak #(
 
   always_ff @(posedge clk) begin
     if (push) begin
-      queue[queue_write] <= {report_channel, report_base - {28'd0, report_age}, report_metric};
+      queue[queue_write] <= {report_channel, report_index, report_metric};
     end
   end
 
