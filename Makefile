@@ -62,3 +62,8 @@ ci-flow:
 
 clean-flow:
 	$(ORFS) clean_all
+
+# Landing checks, as .ci/run calls them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
