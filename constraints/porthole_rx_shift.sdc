@@ -29,14 +29,14 @@ set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # Ports
-# The tester drives every input and samples every output 10 ns from the clock
-# of its port: the ADC inputs from clk_adc at the pin, the others from their
-# registers' mean arrival.
+# The tester drives every input and samples every output 10 ns from the mean
+# arrival of its port's clock at the registers.
 
 # ADC interface
+set adc_edge [at_mean_arrival clk_adc]
 set adc_inputs [get_ports {adc_data[*] adc_valid}]
-set_input_delay -clock clk_adc -max 10.0 $adc_inputs
-set_input_delay -clock clk_adc -min 0.0 $adc_inputs
+set_input_delay {*}$adc_edge -max 10.0 $adc_inputs
+set_input_delay {*}$adc_edge -min 0.0 $adc_inputs
 
 # Clock controller
 set dsp_edge [at_mean_arrival clk_dsp]
@@ -60,7 +60,6 @@ set_output_delay {*}$ring_edge -max 10.0 [get_ports ring_dout]
 set_output_delay {*}$ring_edge -min 0.0 [get_ports ring_dout]
 
 # Scan ports
-set adc_edge [at_mean_arrival clk_adc]
 foreach {chain edge} [list 0 $dsp_edge 1 $dsp_edge 2 $dsp_edge 3 $dsp_edge 4 $dsp_edge \
     5 $adc_edge 6 $sys_edge 7 $ring_edge] {
   set_input_delay {*}$edge -max 10.0 [get_ports "scan_in\[$chain\]"]

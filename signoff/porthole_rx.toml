@@ -56,7 +56,6 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
-against = "pin"
 
 [[timing.port]]
 name = "idle_*"
