@@ -370,8 +370,12 @@ into clk_dsp. When no toggle has been seen for 24 clk_dsp cycles the detector
 reports a stop, at most 32 cycles after the last clk_adc edge. It then holds
 capture and the input FIFO's write side in reset, which drops the partial
 frame, and keeps the index counter. When toggles resume the reset is released
-through the clk_adc synchronizer, and capture writes again from the next index
-that is a multiple of 32.
+through the clk_adc synchronizer. The write side then waits for the FIFO's
+clear handshake, about 9 clk_adc cycles after the restart, and capture writes
+again from the next index that is a multiple of 32 after that. Samples that
+are still in capture's pipeline when clk_adc stops are lost with the partial
+frame, and a frame counts as dropped when at least one of its samples reached
+the dsp side.
 
 Idle handshake
 ~~~~~~~~~~~~~~
@@ -394,8 +398,8 @@ clk_dsp stop, which cannot be observed, corrupts no frame.
 clk_sys stop
 ~~~~~~~~~~~~
 
-Events wait in the 16-entry event FIFO while clk_sys is stopped or
-``evt_tready`` is low. A channel reports at most one event per 64 frames, so
+Events wait in the 16-entry event FIFO and the AXI4-Stream output register
+(17 records in all) while clk_sys is stopped or ``evt_tready`` is low. A channel reports at most one event per 64 frames, so
 the 32 channels raise at most one event per 4 us, and 16 entries hold 64 us
 of events at that rate. A clk_sys stop of up to 64 us therefore loses nothing
 at any event rate, and longer stops lose nothing while fewer than 16 events

@@ -80,3 +80,10 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
+
+# The workload run loads the memories over the ring at 10 MHz for about
+# 4 ms first; power is taken over the sample stream that follows.
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
