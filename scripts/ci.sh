@@ -38,7 +38,7 @@ signoff_step() {
 }
 
 step model python3 model/test_model.py
-step function signoff_step function --only lock,design,bench,mutants
+step function signoff_step function --only lock,design,bench,coverage,mutants
 step flow make ci-flow
 step early signoff_step early --early build/orfs/results/ihp-sg13g2/porthole_rx/base/3_place.odb
 step floorplan-fault make check-floorplan-fault
