@@ -381,6 +381,15 @@ module porthole_rx_tb;
     event_drops_expected = 0;
   endtask
 
+  // rst_dsp_n for four cycles, released at a random phase
+  task automatic pulse_dsp_reset();
+    rst_dsp_n = 1'b0;
+    model_dsp_reset();
+    wait_dsp(4);
+    #(urand_real(0.5, dsp_period - 0.5));
+    rst_dsp_n = 1'b1;
+  endtask
+
   // A pause of the sample stream at the next frame start. The last sample
   // is given four more edges to pass the capture pipeline.
   task automatic hold_stream();
@@ -557,6 +566,9 @@ module porthole_rx_tb;
              record_log.size() - from);
   endtask
 
+  // the most cycles that a unit may spend on one frame
+  localparam int FRAME_CYCLES_LIMIT = 270;
+
   // status once the stream has stopped and the pipeline has drained
   task automatic check_counts(input string where, output logic [151:0] status);
     u_ring.read_status(status);
@@ -580,6 +592,9 @@ module porthole_rx_tb;
       fail($sformatf("%s: adc_stopped high while clk_adc runs", where));
     if (u_model.frames > 0 && u_ring.frame_cycles(status) == 0)
       fail($sformatf("%s: frame_cycles zero after %0d frames", where, u_model.frames));
+    if (u_ring.frame_cycles(status) > FRAME_CYCLES_LIMIT)
+      fail($sformatf("%s: frame_cycles %0d, a stage may take %0d", where,
+                     u_ring.frame_cycles(status), FRAME_CYCLES_LIMIT));
   endtask
 
   //--------------------------------------------------------------------------
@@ -807,9 +822,44 @@ module porthole_rx_tb;
     drain(20000);
     check_complete("stop_restart");
     check_counts("stop_restart", status);
-    $display("stop_restart: stops clk_dsp %0d clk_adc %0d clk_sys %0d clk_ring %0d (ring stops %0d), records %0d, errors %0d",
-             stop_count[0], stop_count[1], stop_count[2], stop_count[3], u_clk_ring.stops,
-             record_log.size(), errors + u_sink.errors + u_ring.errors);
+    $display("stop_restart: stops clk_dsp %0d clk_adc %0d clk_sys %0d clk_ring %0d",
+             u_clk_dsp.stops, u_clk_adc.stops, u_clk_sys.stops, u_clk_ring.stops);
+    $display("stop_restart: %0d records, %0d errors", record_log.size(),
+             errors + u_sink.errors + u_ring.errors);
+  endtask
+
+  // The stream pauses after the frame whose commit raises the channel's next
+  // record, and idle_req rises the given number of cycles later. clk_dsp stops
+  // at the first edge with idle_ack high, so a frame still in any unit keeps
+  // its record until the restart.
+  task automatic idle_on_record(input int channel, input int delay);
+    int cycles;
+    int raised;
+    int frames;
+    raised = u_model.channel_raised[channel];
+    frames = 0;
+    while (u_model.channel_raised[channel] == raised && frames < 40) begin
+      @(u_adc.frame_done);
+      #0.1;
+      frames++;
+    end
+    if (u_model.channel_raised[channel] == raised)
+      fail($sformatf("bench: no record of channel %0d raised in 40 frames", channel));
+    u_adc.hold_at_frame = 1'b1;
+    wait_dsp(delay);
+    idle_enter(cycles);
+    u_clk_dsp.stop();
+    $display("%0t record of channel %0d: idle_req %0d cycles after the frame, idle_ack %0d later",
+             $realtime, channel, delay, cycles);
+    #4000;
+    take_records();
+    if (u_model.outstanding() != 0)
+      fail($sformatf("%0d records missing while clk_dsp was stopped %0d cycles after idle_req",
+                     u_model.outstanding(), cycles));
+    u_clk_dsp.start();
+    wait_dsp(urand(1, 30));
+    idle_leave();
+    release_stream();
   endtask
 
   // the idle handshake
@@ -820,6 +870,9 @@ module porthole_rx_tb;
     u_adc.add_burst(7, 2, 400);
     u_adc.add_burst(19, 10, 400);
     u_adc.add_burst(28, 70, 400);
+    u_adc.add_burst(29, 13, 400);
+    u_adc.add_burst(2, 16, 400);
+    u_adc.add_burst(13, 19, 400);
     start_stream();
 
     // at a frame start: channel 7 reported by frame 128, channel 19 pending
@@ -842,6 +895,12 @@ module porthole_rx_tb;
     wait_dsp(urand(1, 30));
     idle_leave();
     release_stream();
+
+    // the frame that raises a record is the last one, requested at four delays
+    idle_on_record(19, 40);
+    idle_on_record(29, 200);
+    idle_on_record(2, 350);
+    idle_on_record(13, 450);
 
     // inside a frame: the partial frame is dropped and the next one restarts
     wait_index(32 * 150);
@@ -1052,6 +1111,84 @@ module porthole_rx_tb;
     u_clk_ring.start();
     check_complete("ring");
     check_counts("ring", status);
+    ring_reset_copy();
+  endtask
+
+  // Ring copies around a dsp reset. An update still waiting at the reset is
+  // applied without its command. An update that arrives while the copy after
+  // the reset is in progress is a new one, so its command runs, and a
+  // coefficient write is acknowledged only after the sweep has passed its
+  // address (255 is swept last, 256 cycles after the release).
+  task automatic ring_reset_copy();
+    int          cycles;
+    logic [151:0] status;
+    longint      start;
+    realtime     update_time;
+    realtime     release_time;
+    logic [63:0] value;
+
+    // waiting at the reset, with clk_dsp stopped
+    idle_enter(cycles);
+    u_clk_dsp.stop();
+    u_ring.threshold = 24'd280;
+    u_ring.channel_enable = 32'hffff_f7ff;
+    u_ring.send_no_wait(1'b1, 1'b0, 3 * 8 + 1, 64'h1800);
+    u_ring.shift_word(u_ring.read_only_word());
+    rst_dsp_n = 1'b0;
+    model_dsp_reset();
+    u_model.set_settings(24'd280, WORD, 32'hffff_f7ff);
+    idle_req = 1'b0;
+    #(urand_real(1.0, 30.0));
+    u_clk_dsp.start();
+    wait_dsp(4);
+    #(urand_real(0.5, dsp_period - 0.5));
+    rst_dsp_n = 1'b1;
+    wait_dsp(300);
+    u_ring.read_status(status);
+    if (u_ring.dsp_pending(status))
+      fail("the update waiting at rst_dsp_n was not applied after it");
+
+    // Arriving during the copy: the update edge falls 5 to 12.5 cycles after
+    // the release, which spans the copy and its check.
+    for (int step = 0; step < 16; step++) begin
+      value = 64'(16'h0200 + 16'(step * 16'h0040));
+      fork
+        u_ring.send(1'b1, 1'b0, 255, value);
+        begin
+          do begin
+            @(negedge clk_ring);
+            #0.01;
+          end while (u_ring.step_kind.size() > 40);
+          update_time = $realtime - 0.01 + (u_ring.step_kind.size() - 1) * RING_FAST
+                        + u_clk_ring.low_time;
+          rst_dsp_n = 1'b0;
+          model_dsp_reset();
+          release_time = update_time - (5.0 + 0.5 * step) * dsp_period;
+          #(release_time - $realtime);
+          rst_dsp_n = 1'b1;
+        end
+      join
+      if ($realtime - release_time < 256 * dsp_period)
+        fail($sformatf("write to coefficient 255, updated %0.1f cycles after rst_dsp_n rose, acknowledged after %0.1f",
+                       (update_time - release_time) / dsp_period,
+                       ($realtime - release_time) / dsp_period));
+      u_model.write_command(1'b0, 255, value);
+    end
+
+    // the discarded command and the last write by their effect
+    load_filter(1, 8192);
+    load_program(9, 32'h0080_0000, 32'h0000_4000);
+    start = u_adc.next_index / 32;
+    u_adc.burst_count = 0;
+    u_adc.add_burst(11, start + 2, 400);
+    u_adc.add_burst(24, start + 4, 400);
+    u_adc.add_burst(9, start + 6, 400);
+    start_stream();
+    wait_index(32 * (start + 140));
+    stop_stream();
+    drain(20000);
+    check_complete("ring reset copy");
+    check_counts("ring reset copy", status);
   endtask
 
   // a frame-index gap flushes a pending peak and restarts the history
@@ -1088,8 +1225,17 @@ module porthole_rx_tb;
     end
   endtask
 
+  // Counted from the clk_adc edge that captures a frame's last sample, the
+  // frame before it enters the derotator after about 243 clk_dsp cycles and
+  // its last channel sample leaves the staging buffers after about 388.
+  localparam int PASSAGE_FIRST = 240;
+  localparam int PASSAGE_LAST = 390;
+
+  int sweep_reads;
+
   // rst_dsp_n alone, swept over a sample's FIFO transfer
   task automatic run_reset_dsp();
+    realtime     frame_edge;
     logic [151:0] status;
     longint      start;
     int          cycles;
@@ -1139,6 +1285,42 @@ module porthole_rx_tb;
       wait_dsp(urand(200, 800));
     end
 
+    // Resets in every cycle of a frame's passage from the derotator through
+    // the crossbar. A staging buffer left with a stale entry or pointer
+    // holds back a lane's last sample of every frame until the next frame
+    // arrives, which frame_cycles shows. The first frame after the reset
+    // reaches the lanes about 1380 cycles after the capture edge, so the
+    // status is captured at 1760 and shifted out while the next reset, six
+    // frames later, is prepared.
+    frame_edge = 0.0;
+    for (int cycle = PASSAGE_FIRST; cycle <= PASSAGE_LAST; cycle++) begin
+      do
+        wait_frame_position(0, 0);
+      while ($realtime < frame_edge + 1600.0 * dsp_period);
+      frame_edge = $realtime;
+      #(cycle * dsp_period + urand_real(0.0, dsp_period));
+      pulse_dsp_reset();
+      #(frame_edge + 1760.0 * dsp_period - 153.0 * RING_FAST - $realtime);
+      sweep_reads++;
+      fork
+        begin
+          automatic int reset_cycle = cycle;
+          logic [151:0] sweep_status;
+          u_ring.read_status(sweep_status);
+          if (verbose)
+            $display("%0t reset %0d cycles into a frame: frame_cycles %0d", $realtime, reset_cycle,
+                     u_ring.frame_cycles(sweep_status));
+          if (u_ring.frame_cycles(sweep_status) > FRAME_CYCLES_LIMIT ||
+              u_ring.event_drops(sweep_status) != 0)
+            fail($sformatf("reset %0d cycles into a frame: frame_cycles %0d event_drops %0d",
+                           reset_cycle, u_ring.frame_cycles(sweep_status),
+                           u_ring.event_drops(sweep_status)));
+          sweep_reads--;
+        end
+      join_none
+    end
+    wait (sweep_reads == 0);
+
     // nothing processed since the last reset
     hold_stream();
     rst_dsp_n = 1'b0;
@@ -1156,7 +1338,7 @@ module porthole_rx_tb;
     u_ring.read_status(status);
     if (u_ring.frame_cycles(status) != 0 || u_ring.frames_committed(status) != 0 ||
         u_ring.frames_dropped(status) != 0 || u_ring.event_drops(status) != 0)
-      fail($sformatf("status not cleared by rst_dsp_n: frame_cycles %0d committed %0d dropped %0d event_drops %0d",
+      fail($sformatf("rst_dsp_n left frame_cycles %0d committed %0d dropped %0d event_drops %0d",
                      u_ring.frame_cycles(status), u_ring.frames_committed(status),
                      u_ring.frames_dropped(status), u_ring.event_drops(status)));
     if (u_ring.dsp_pending(status))
@@ -1402,6 +1584,7 @@ module porthole_rx_tb;
     drops_allowed = 1'b0;
     drop_flag_allowed = 1'b0;
     records_dropped = 0;
+    sweep_reads = 0;
     finishing = 1'b0;
     verbose = 1'b0;
     watchdog_ns = 30_000_000.0;

@@ -12,6 +12,7 @@ module prx_tb_model;
   // expected records, one queue per channel
   expect_t expected [32][$];
   int      records_raised;
+  int      channel_raised [32];
 
   // memories and settings as the dsp side holds them
   logic [15:0] coef [256];
@@ -102,8 +103,10 @@ module prx_tb_model;
     optional_mode = 1'b0;
     records_raised = 0;
     serial = 0;
-    for (int k = 0; k < 32; k++)
+    for (int k = 0; k < 32; k++) begin
       expected[k].delete();
+      channel_raised[k] = 0;
+    end
     reset_dsp();
   end
 
@@ -189,6 +192,7 @@ module prx_tb_model;
     entry.record = {k[4:0], index, s[23:0]};
     expected[k].push_back(entry);
     records_raised++;
+    channel_raised[k]++;
   endtask
 
   // polyphase FIR, taps older than the history read as zero
