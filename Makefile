@@ -9,8 +9,9 @@ REPORTS = $(WORK)/reports/ihp-sg13g2/porthole_rx/$(VARIANT)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT)
 
-.PHONY: synth floorplan place check-place report-place picture check-floorplan \
-	check-floorplan-fault ci-flow clean-flow
+.PHONY: synth floorplan place cts route final views signoff check-place report-place \
+	report-cts report-route picture picture-routed check-floorplan check-floorplan-fault \
+	ci-flow clean-flow
 
 # Flow stages
 synth:
@@ -21,6 +22,16 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+# Routing runs on 8 threads, whatever NUM_CORES says elsewhere.
+route: cts
+	$(ORFS) route NUM_CORES=8
+
+final: route
+	$(ORFS) final
 
 # Checks on the placed design
 # ORFS's run target pipes through tee and loses the exit status, so each check
@@ -47,6 +58,55 @@ picture: place
 		PRX_IMAGE=runs/placed_$(VARIANT).png QT_QPA_PLATFORM=offscreen > /dev/null
 	@ls -l runs/placed_$(VARIANT).png
 
+# Timing of the later stages in both modes, at both corners
+report-cts: cts
+	@for mode in func shift; do \
+		$(ORFS) run RUN_SCRIPT=flow/report_stage.tcl RUN_LOG_NAME_STEM=report_cts_$$mode \
+			PRX_STAGE=4_cts PRX_MODE=$$mode > /dev/null; \
+		cat $(REPORTS)/4_cts_timing_$$mode.rpt; \
+	done
+
+report-route: final
+	@for mode in func shift; do \
+		$(ORFS) run RUN_SCRIPT=flow/report_stage.tcl RUN_LOG_NAME_STEM=report_final_$$mode \
+			PRX_STAGE=6_final PRX_MODE=$$mode > /dev/null; \
+		cat $(REPORTS)/6_final_timing_$$mode.rpt; \
+	done
+
+picture-routed: final
+	$(ORFS) run RUN_SCRIPT=flow/save_image.tcl RUN_LOG_NAME_STEM=save_image_routed \
+		PRX_IMAGE=runs/routed_$(VARIANT).png PRX_DB=6_final QT_QPA_PLATFORM=offscreen > /dev/null
+	@ls -l runs/routed_$(VARIANT).png
+
+# Hand-off views: GDS, LEF abstract, netlist, SPEF and Liberty for each
+# corner, SDC for each mode. Every Liberty file comes from a session that
+# loads its corner alone.
+VIEWS = $(RESULTS)/views
+views: final
+	@rm -rf $(VIEWS)
+	@for view in layout:lef func:sdc shift:sdc slow:lib typ:lib fast:lib; do \
+		name=$${view%:*}; \
+		file=$(VIEWS)/porthole_rx$$(test $$name = layout || echo _$$name).$${view#*:}; \
+		$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$name \
+			PRX_VIEW=$$name > /dev/null; \
+		test -s $$file || { echo "views: $$file was not written"; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/porthole_rx.gds
+	@ls -l $(VIEWS)
+
+# Sign-off from a clean checkout: the whole flow to GDS, then the sign-off
+# run and the project's own checks. Every check runs even after a failure,
+# and any failure fails the target.
+signoff:
+	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory final
+	@status=0; \
+	signoff run signoff/porthole_rx.toml || status=1; \
+	for check in check-floorplan check-scan check-xprop check-clocks; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
 check-floorplan: place
 	python3 scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --config flow/config.mk
 
@@ -67,3 +127,5 @@ clean-flow:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+include scripts/checks.mk

@@ -57,11 +57,48 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/detail_place.tcl
 
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold 8
+# sinks at most and the trunk gets a buffer every 100 um. CTS_ARGS replaces
+# the flow's own arguments, so they are repeated. Dummy loads are left out:
+# they did not change the latencies here and cost 578 cells.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -dont_use_dummy_load
+
+# The tree is balanced and timing repaired in the step's own hook, after the
+# SDC has been read against the built tree; ORFS unsets SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/post_cts.tcl
+export PRX_FLOW_SDC = $(SDC_FILE)
+# Repair after the tree works on placement parasitics, and at global route
+# the same tree read 1.0 ns worse in setup, so setup is repaired with room for
+# that. Hold keeps a margin of 0.1 ns: at 0.2 nearly every scan path
+# qualified and took 7,978 delay cells (12% of the block's cells). What the
+# routed tree moves is repaired at global route.
+export SETUP_SLACK_MARGIN = 0.5
+export HOLD_SLACK_MARGIN = 0.1
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/post_global_route.tcl
+# Nets from band 1 to band 2 run round the macros of rows 2 and 3, 500 um
+# or more beyond what placement estimates, and the weak buffers that
+# placement gave them missed setup by 1 ns at global route. The flow's
+# repair at global route, on the router's wires, mends them.
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# Finishing
+# Plain fill only: the decap cells break Metal1 spacing (M1.b).
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Machine
+# The flow's metrics take a minute or two a stage here, and the runs keep
+# their own reports.
+export SKIP_REPORT_METRICS = 1
 export NUM_CORES ?= 4
 export OR_SEED = 7

@@ -108,5 +108,13 @@ place $macro(bank3) $east_x $row4_y MX
 create_blockage -region [list $west_x [expr {$row3_y + $tall_macro}] \
   [expr {$east_x + $wide_macro}] $row2_y]
 
+# Pocket above the derotator state
+# The 64x64 in row 1 is 54 um shorter than its neighbours, and cells placed
+# above it reach band 1 only round the macro's ends: in place-4 the derotator
+# logic that landed there ran 700 um of wire at global route and missed setup
+# by 2 ns. The pocket is kept free of cells.
+create_blockage -region [list $east_x [expr {$row1_y + $short_macro}] \
+  [expr {$east_x + $wide_macro}] [expr {$row1_y + $tall_macro}]]
+
 utl::info FLW 905 [format "Rows at y %.2f %.2f %.2f %.2f, trunk channel from x %.2f, crossbar channel %.1f um" \
   $row1_y $row2_y $row3_y $row4_y [expr {$west_x + $wide_macro}] $east_channel]

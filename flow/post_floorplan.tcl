@@ -12,7 +12,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # thousands of pins are tied high. Synthesis leaves one tie cell for all of
 # them. Each tie here drives up to 8 pins, taken in name order so that the
 # bits of one register share a tie, instead of one tie for each pin as the
-# flow would insert; that saves about 62,000 um2.
+# flow would insert; that saves about 62,000 um2. Pins of a macro share a tie
+# only with pins of the same macro, taken in their order along its edge: a
+# tie whose pins sit far apart drags a long wire and breaks the macro's slew
+# limit (0.38 ns). A tie that also drives a port keeps the port alone, since
+# the placer pulls it to the die's edge.
 set block [ord::get_db_block]
 foreach {cell port} [concat $::env(TIEHI_CELL_AND_PORT) $::env(TIELO_CELL_AND_PORT)] {
   set master [[ord::get_db] findMaster $cell]
@@ -23,18 +27,41 @@ foreach {cell port} [concat $::env(TIEHI_CELL_AND_PORT) $::env(TIELO_CELL_AND_PO
     set net [[$tie findITerm $port] getNet]
     set loads {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
+      if {![$iterm isInputSignal]} {
+        continue
       }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        set box [[lindex [[$iterm getMTerm] getMPins] 0] getBBox]
+        set group [$inst getName]
+        set key [format "%s %012d" $group [expr {[$box xMin] + [$box xMax]}]]
+      } else {
+        set group ""
+        set key " [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      lappend loads [list $key $group $iterm]
     }
-    set loads [lsort -index 0 $loads]
-    for {set first 8} {$first < [llength $loads]} {incr first 8} {
-      set name "[$tie getName]_[expr {$first / 8}]"
+    set groups {}
+    set group {}
+    foreach load [lsort -dictionary -index 0 $loads] {
+      if {[llength $group] == 8 || ([llength $group] && [lindex $group 0 1] ne [lindex $load 1])} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $load
+    }
+    lappend groups $group
+    if {![llength [$net getBTerms]]} {
+      set groups [lrange $groups 1 end]
+    }
+    set count 0
+    foreach group $groups {
+      set name "[$tie getName]_[incr count]"
       set copy [odb::dbInst_create $block $master $name]
-      set copy_net [odb::dbNet_create $block $name]
+      set copy_net [odb::dbNet_create $block ${name}_net]
       [$copy findITerm $port] connect $copy_net
-      foreach load [lrange $loads $first [expr {$first + 7}]] {
-        set iterm [lindex $load 1]
+      foreach load $group {
+        set iterm [lindex $load 2]
         $iterm disconnect
         $iterm connect $copy_net
       }

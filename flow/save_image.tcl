@@ -1,8 +1,10 @@
-# Layout picture of the placed block
+# Layout picture of the placed or routed block
 # The macros and the registers of each unit in its own colour. Gates are left
-# out, since they carry no unit name after flat synthesis.
+# out, since they carry no unit name after flat synthesis. PRX_DB names the
+# stage's database; a routed one also shows the clock nets' wiring.
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+set ::stage [expr {[info exists ::env(PRX_DB)] ? $::env(PRX_DB) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$::stage.odb
 
 proc draw_units {} {
   gui::clear_highlights -1
@@ -29,7 +31,17 @@ proc draw_units {} {
     }
     incr group
   }
-  save_image -width 780 $::env(PRX_IMAGE)
+  set width 780
+  if {$::stage ne "3_place"} {
+    # The wiring compresses poorly, so the picture is narrower.
+    set width 640
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+      gui::set_display_controls "Layers/$layer" visible true
+    }
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+  }
+  save_image -width $width $::env(PRX_IMAGE)
 }
 
 gui::show draw_units false

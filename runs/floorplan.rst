@@ -117,6 +117,12 @@ derotator state starts at the trunk channel's east side.
 Rows of cells stop 8 um short of every macro, which keeps the pin edge clear
 for the router.
 
+The derotator state in row 1 is a 64x64, 54 um shorter than the delay line
+and the coefficients beside it, and it sits on the row's lower edge. The
+pocket above it is a placement blockage: cells placed there reach band 1
+only round the macro's ends, and in the first routed run the derotator logic
+that had landed there missed setup by 2 ns on 700 um detours.
+
 Pins
 ----
 

@@ -1,0 +1,96 @@
+# After the tree
+
+# clk_dsp root
+# The port's driver, a buf_2 by the SDC, would drive the wire down to the
+# tree's root in the middle of the die and lose 0.4 ns with its slow edge. A
+# strong buffer right under the pin takes that wire over.
+set block [ord::get_db_block]
+set pin_box [[lindex [[$block findBTerm clk_dsp] getBPins] 0] getBBox]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+insert_buffer -net clk_dsp -buffer_cell sg13g2_buf_16 -buffer_name clk_dsp_root \
+  -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu) - 20.0}]]
+
+# Balance
+# Latencies come from the sign-off helper that the SDC sources too.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_balance.tcl]
+clock_balance::run
+detailed_placement
+
+# Constraints on the built tree
+# Port budgets count from the registers' mean clock arrival, which exists only
+# once the tree is built, so the SDC is read again now. ORFS has unset
+# SDC_FILE by this stage, hence a name of our own. The test inputs are freed
+# again as after floorplanning, so that shift paths get hold repair too.
+set ::clock_tree_built 1
+read_sdc $::env(PRX_FLOW_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+
+# Repair after the tree
+# Setup at the slow corner and hold at the fast one, in the same pass.
+repair_timing_helper
+
+# Rebuffer chains
+# repair_timing can string dozens of buffers on a side path and then still
+# fail it: one run put 33 in a row between the frame input and the FIR and
+# missed by 0.54 ns. Every rebuffer that drives or follows another one goes,
+# and setup is repaired once more.
+proc remove_rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set neighbours {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lappend neighbours [[$other getInst] getName]
+        }
+      }
+    }
+    if {[lsearch -glob $neighbours rebuffer*] >= 0} {
+      lappend chained [$inst getName]
+    }
+  }
+  utl::info FLW 943 "[llength $chained] chained rebuffers removed"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
+  return [llength $chained]
+}
+if {[remove_rebuffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing_helper -setup
+  remove_rebuffer_chains
+  estimate_parasitics -placement
+  repair_timing_helper -hold
+}
+
+# Hold left over
+# repair_timing can leave an endpoint short of its margin (RSZ-0064), such as
+# a scan input whose driver also feeds a critical path. Each gets a delay cell
+# of its own in front of the pin, where setup has room for it. The tool
+# crashes unless the names are given; it numbers them itself.
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 \
+    -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin slack_max] > 1.0} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list [get_full_name $pin]] \
+      -buffer_name hold_pin -net_name hold_pin
+  }
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_wns
+report_tns
+report_worst_slack -min
