@@ -33,8 +33,8 @@ runs/ has the records.
 | Clock skew | 0.6 ns clk_dsp, 0.8 ns others | clk_dsp 1.29 ns (open); others 0.09 to 0.28 | route-2 |
 | Resets | recovery and removal met | met in both modes at both corners | sign-off slack check |
 | I/O budgets | per the locked limits | sdc, constrained and exceptions checks pass | sign-off run of ede9095 |
-| Static IR drop | 3% per rail | not yet read (run in progress at this commit) | |
-| Stop-restart | zero errors, RTL and routed netlist | zero errors on RTL (16 stops per clock); routed netlist not yet read | bench stop_restart |
+| Static IR drop | 3% per rail | passes, fed over the TopMetal1 pin shapes | sign-off ir check of ede9095 |
+| Stop-restart | zero errors, RTL and routed netlist | zero errors on RTL (16 stops per clock) and on the routed netlist from four starts | bench stop_restart, sign-off gatesim of ede9095 |
 | Coverage | 90% lines and branches | 99.5% lines, 98.5% branches | sign-off coverage check |
 | Mutants | 85% of 30, 70% of 20 | 90% and 85% | sign-off mutants check |
 
@@ -45,8 +45,8 @@ clock trees, and CI. Open, each with its figure in signoff/pending: crossings
 not yet listed for the crossings check, three constant metric bits not yet
 allowed, two long nets over the slew and capacitance limits, one 3 ps hold
 miss, two clock pins over the 150 ps slew limit, and the clk_dsp insertion
-delay and skew. The gate-level stop-restart run, IR drop and DRC come from
-the sign-off run that was still running when this README was written.
+delay and skew, and 62 registers that the rtl check could not pair with the
+RTL. The kit's DRC was still running when this README was written.
 
 ## Test command
 
