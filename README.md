@@ -28,7 +28,7 @@ runs/ has the records.
 | Frame cycles (most cycles of any stage per frame) | at most 270 | 263 | bench workload run |
 | Floorplan | 1.6:1 at 52% | 2,298.24 x 1,436.40 um die, 1.600:1, 51.4% | place-3, check_floorplan |
 | Pins | north edge, neighbours' order | all 122 on the north edge in order | check_floorplan |
-| Layers | signals Metal2 to Metal5, grid on TopMetal1 | met; routing, antenna, grid, LVS and placement checks pass | sign-off run of ede9095 |
+| Layers | signals Metal2 to Metal5, grid on TopMetal1 | met; routing, antenna, grid, DRC, LVS and placement checks pass | sign-off run of ede9095 |
 | Clock insertion delay | at most 2.7 ns | clk_dsp 3.62 ns (open); clk_adc 1.36, clk_sys 1.25, clk_ring 2.19 | route-2 |
 | Clock skew | 0.6 ns clk_dsp, 0.8 ns others | clk_dsp 1.29 ns (open); others 0.09 to 0.28 | route-2 |
 | Resets | recovery and removal met | met in both modes at both corners | sign-off slack check |
@@ -46,7 +46,8 @@ not yet listed for the crossings check, three constant metric bits not yet
 allowed, two long nets over the slew and capacitance limits, one 3 ps hold
 miss, two clock pins over the 150 ps slew limit, and the clk_dsp insertion
 delay and skew, and 62 registers that the rtl check could not pair with the
-RTL. The kit's DRC was still running when this README was written.
+RTL. The kit's DRC passes (density not checked), and the run's power is 94.7 mW
+(runs/signoff-1).
 
 ## Test command
 
