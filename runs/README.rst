@@ -1,13 +1,15 @@
 Runs
 ====
 
-Each run went from synthesis through detailed placement with
-``make ci-flow``, on the full RTL with the floorplan of :doc:`floorplan`. Setup
-is read at the slow corner and hold at the fast one, in function mode, with
-placement parasitics and ideal clocks. Hold is not repaired before the clock
-tree; its misses at placement are the SRAM data and address inputs, which
-need 0.97 ns of hold at the fast corner (535 endpoints in place-3). Overflow
-and DRC come with routing.
+The place runs went from synthesis through detailed placement with
+``make ci-flow``, on the full RTL with the floorplan of :doc:`floorplan`,
+with placement parasitics and ideal clocks; hold is not repaired before the
+clock tree, and its misses there are the SRAM inputs. The cts runs read the
+built tree with placement parasitics, and the route runs the extracted
+layout, the slow corner with 12% more capacitance and the fast one with 12%
+less. Setup is read at the slow corner and hold at the fast one, in function
+mode; shift mode met setup with 2.6 ns or more wherever it was read, and
+its hold equalled function mode's. DRC is the router's count.
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +50,63 @@ and DRC come with routing.
      - not routed
      - 1,033,531
      - 51.4%
+   * - :doc:`place-4`
+     - detailed placement
+     - 0.000
+     - 0.000
+     - -0.661
+     - not routed
+     - not routed
+     - 1,043,795
+     - 51.8%
+   * - cts-1 (:doc:`cts-2`)
+     - clock tree
+     - -0.020
+     - -0.032
+     - 0.070
+     - not routed
+     - not routed
+     - 1,211,901
+     - 57.0%
+   * - :doc:`cts-2`
+     - clock tree
+     - -0.039
+     - -0.039
+     - 0.100
+     - not routed
+     - not routed
+     - 1,185,101
+     - 56.1%
+   * - :doc:`route-1`
+     - detailed route
+     - -3.914
+     - -114.482
+     - -0.177
+     - 0
+     - 0
+     - 1,184,921
+     - 56.1%
+   * - :doc:`route-2`
+     - GDS
+     - 0.116
+     - 0.000
+     - -0.003
+     - 0
+     - 0
+     - 1,192,542
+     - 56.4%
+   * - route-3 (:doc:`route-2`)
+     - GDS, views
+     - 0.107
+     - 0.000
+     - 0.013
+     - 0
+     - 0
+     - 1,194,127
+     - 56.4%
 
 Cell area counts every standard cell, and utilization adds the 623,167 um2 of
 macros over the 3,220,567 um2 core. place-1 and place-2 ran on the RTL while
-it was landing, place-3 on the RTL of commit f694f50. ``placed_base.png`` is
-the picture of the latest run.
+it was landing, place-3 on the RTL of commit f694f50, and the later runs on
+that of commit 3edbd2f. ``placed_base.png`` is the picture of place-3 and
+``routed_base.png`` that of route-3, with the clock nets' wiring.

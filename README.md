@@ -19,18 +19,20 @@ review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 The block is **not signed off**. It is routed to GDS at full size (LANES = 4,
 57,555 placed cells at place-4, nine macros), and a whole sign-off run on the
-routed database of commit ede9095 is recorded below. Figures name their run;
+routed database of route-2 is recorded in runs/signoff-1.rst; route-3 is the same
+flow (commit ede9095) run again from scratch, and its slack, electrical and
+clock figures come from a partial sign-off run. Figures name their run;
 runs/ has the records.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_dsp period, slow corner with OCV | 7.143 ns, setup slack >= 0 | +0.116 ns (flow report); hold -3 ps on one endpoint at fast | route-2, sign-off run of ede9095 |
+| clk_dsp period, slow corner with OCV | 7.143 ns, setup and hold slack >= 0 | setup +0.107 ns at slow, hold +0.013 ns at fast, both modes | route-3 (flow of ede9095), sign-off slack check |
 | Frame cycles (most cycles of any stage per frame) | at most 270 | 263 | bench workload run |
 | Floorplan | 1.6:1 at 52% | 2,298.24 x 1,436.40 um die, 1.600:1, 51.4% | place-3, check_floorplan |
 | Pins | north edge, neighbours' order | all 122 on the north edge in order | check_floorplan |
 | Layers | signals Metal2 to Metal5, grid on TopMetal1 | met; routing, antenna, grid, DRC, LVS and placement checks pass | sign-off run of ede9095 |
-| Clock insertion delay | at most 2.7 ns | clk_dsp 3.62 ns (open); clk_adc 1.36, clk_sys 1.25, clk_ring 2.19 | route-2 |
-| Clock skew | 0.6 ns clk_dsp, 0.8 ns others | clk_dsp 1.29 ns (open); others 0.09 to 0.28 | route-2 |
+| Clock insertion delay | at most 2.7 ns | clk_dsp 3.56 ns (open); clk_adc 1.40, clk_sys 1.25, clk_ring 2.22 | route-3 |
+| Clock skew | 0.6 ns clk_dsp, 0.8 ns others | clk_dsp 1.15 ns (open); others 0.12 to 0.26 | route-3 |
 | Resets | recovery and removal met | met in both modes at both corners | sign-off slack check |
 | I/O budgets | per the locked limits | sdc, constrained and exceptions checks pass | sign-off run of ede9095 |
 | Static IR drop | 3% per rail | passes, fed over the TopMetal1 pin shapes | sign-off ir check of ede9095 |
@@ -43,8 +45,7 @@ RTL, the testbench (12 runs, all passing), constraints for both modes, the
 flow from synthesis to GDS with the designed floorplan, grid, scan and
 clock trees, and CI. Open, each with its figure in signoff/pending: crossings
 not yet listed for the crossings check, three constant metric bits not yet
-allowed, two long nets over the slew and capacitance limits, one 3 ps hold
-miss, two clock pins over the 150 ps slew limit, and the clk_dsp insertion
+allowed, nets from band 1 to band 2 over the slew and capacitance limits, two clock pins over the 150 ps slew limit, and the clk_dsp insertion
 delay and skew, and 62 registers that the rtl check could not pair with the
 RTL. The kit's DRC passes (density not checked), and the run's power is 94.7 mW
 (runs/signoff-1).
