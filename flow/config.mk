@@ -59,11 +59,14 @@ export POST_DETAIL_PLACE_TCL = flow/detail_place.tcl
 
 # Clock tree
 # Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold 8
-# sinks at most and the trunk gets a buffer every 100 um. CTS_ARGS replaces
+# sinks at most. The trunk and branches get a buffer every 200 um: a buffer
+# costs 0.1 ns here and 200 um of wire a few ps, and at 100 um the deepest
+# gated registers were clocked 0.45 ns later (3.50 against 3.05 ns at the
+# slow corner, placement parasitics). CTS_ARGS replaces
 # the flow's own arguments, so they are repeated. Dummy loads are left out:
 # they did not change the latencies here and cost 578 cells.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -dont_use_dummy_load

@@ -10,6 +10,34 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 insert_buffer -net clk_dsp -buffer_cell sg13g2_buf_16 -buffer_name clk_dsp_root \
   -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu) - 20.0}]]
 
+# Clock gate outputs
+# The tree builder starts a gate's register tree at the registers' centre
+# and its SRAM branch at the macro row, and leaves the gate, a drive-1 cell,
+# to pull both wires: 0.5 to 0.6 ns and a 0.7 ns edge into the next buffer
+# for the large units. A strong buffer beside the gate takes its loads over.
+# Gates whose loads all sit beside them are left alone.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  lassign [$inst getLocation] x y
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
+  }
+  if {$farthest < 50 * $dbu} {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clk_gate_out -net_name clk_gate_out
+}
+
 # Balance
 # Latencies come from the sign-off helper that the SDC sources too.
 source /opt/signoff/sdc.tcl

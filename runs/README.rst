@@ -2,7 +2,7 @@ Runs
 ====
 
 The place runs went from synthesis through detailed placement with
-``make ci-flow``, on the full RTL with the floorplan of :doc:`floorplan`,
+``make ci-flow``, on the full RTL with the floorplan of the plan (doc/floorplan.rst),
 with placement parasitics and ideal clocks; hold is not repaired before the
 clock tree, and its misses there are the SRAM inputs. The cts runs read the
 built tree with placement parasitics, and the route runs the extracted

@@ -2,10 +2,14 @@ include = "signoff/porthole_rx.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's variant; make signoff builds "base"
+[vars]
+variant = "base"
+
 [files]
-synth = "build/orfs/results/ihp-sg13g2/porthole_rx/base/1_2_yosys.v"
-odb = "build/orfs/results/ihp-sg13g2/porthole_rx/base/6_final.odb"
-gds = "build/orfs/results/ihp-sg13g2/porthole_rx/base/6_final.gds"
+synth = "build/orfs/results/ihp-sg13g2/porthole_rx/$variant/1_2_yosys.v"
+odb = "build/orfs/results/ihp-sg13g2/porthole_rx/$variant/6_final.odb"
+gds = "build/orfs/results/ihp-sg13g2/porthole_rx/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"

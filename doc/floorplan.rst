@@ -6,13 +6,16 @@ has its pins on one long edge, and each row turns that edge towards a band of
 logic: row 1 and row 3 face south, row 2 and row 4 face north. Metal1 to
 Metal4 are blocked over the macros, so signals cross a macro row only through
 its channels. The figures below come from ``flow/geometry.tcl``,
-``flow/config.mk`` and the run place-3.
+``flow/config.mk`` and the run place-3, and those of the clock trees from
+route-4.
 
 Size
 ----
 
 We size the core from the placed cell area, because that is what the 52%
 utilization target is held to (``scripts/check_floorplan.py``, 52 +- 2%).
+The tree, hold and repair buffers then add about 5 points, so the routed
+block sits near 56% (see Clock trees and the runs table).
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +195,80 @@ towards the scan pins.
    * - 7
      - clk_ring
      - 406
+
+Clock trees
+-----------
+
+Each clock has its own tree, built by the flow's tree builder and finished
+in ``flow/post_cts.tcl``. Liberty's fanout limit of 8 binds the tree, so leaf
+clusters hold at most 8 sinks, and every tree buffer is a sg13g2_buf_16.
+Branches get a buffer every 200 um: a buffer costs about 0.1 ns at the slow
+corner, while 200 um of Metal3 or Metal4 costs a few ps.
+
+clk_dsp enters at the middle of the north edge, over the trunk channel. A
+buf_16 20 um under the pin drives the trunk down the channel to the tree's
+centre, because the port's driver (a buf_2 in the SDC) would lose 0.4 ns on
+that wire. Below the centre, the ungated registers have one tree, and each
+clock gate (sg13g2_slgcp_1 behind ``prx_clock_gate``, test enable on
+``scan_en``) starts a tree of its own. The gated units are the FIR (625
+registers), the FFT (581), the derotator (1,000), each lane (967), the
+configuration shadows, the sixteen event FIFO words and the eight input
+FIFO words. A gate whose loads lie 50 um or more away gets a buf_16 beside
+it, since the gate itself has the weakest drive in the library.
+
+The tree builder balances the gated branches against the ungated registers
+with chains of delay buffers, and counts the SRAMs' internal clock delay,
+which their Liberty timing already holds, so it overshoots by up to 1.4 ns.
+``flow/clock_balance.tcl`` cuts each chain back until the registers behind it
+arrive no later on average than the registers that no chain delays. Chains
+that lead only to SRAMs are removed, so the SRAMs are clocked early by their
+branch's depth. That is the planned early clock for the macros' input hold
+(design review R12), and their read data gains the same time.
+
+.. list-table:: Clock trees of route-4, slow corner, function mode
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Insertion (ns)
+     - Skew (ns)
+     - Limit (ns)
+   * - clk_dsp
+     - 8,600
+     - 2.720
+     - 0.724
+     - 2.7 and 0.6
+   * - clk_adc
+     - 795
+     - 1.313
+     - 0.187
+     - 2.7 and 0.8
+   * - clk_sys
+     - 93
+     - 0.985
+     - 0.100
+     - 2.7 and 0.8
+   * - clk_ring
+     - 406
+     - 2.004
+     - 0.201
+     - 2.7 and 0.8
+
+Insertion is the latest arrival at a register's clock pin and skew the spread
+of the arrivals, both with the SDC's derates (``make check-clocks``, on the
+extracted layout). The nine SRAMs' latest arrival is 2.10 ns. clk_dsp misses
+both limits: its latest registers sit behind the configuration shadow's gate
+on delay buffers that the balance step kept, and the record cts-3 in runs/
+gives the change that follows.
+
+The tree builder puts clk_dsp's first buffer at the centre of its sinks
+(1,473, 877 um on the die, in band 1), and the root buffer's wire reaches it
+from the pin over the trunk channel, the only gap in macro row 1 near the
+pin.
+
+The clk_dsp reset synchronizer is not held at the middle of the die, as the
+plan has it: the placer puts it in the interface band above the trunk
+channel (1,191, 1,361 um). Its release is a buffered tree that the flow's
+repair builds from there, and it reaches all 789 reset pins of clk_dsp with
+2.89 ns of recovery slack at the slow corner in function mode (5.21 ns at the
+fast corner).
