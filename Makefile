@@ -9,7 +9,7 @@ REPORTS = $(WORK)/reports/ihp-sg13g2/porthole_rx/$(VARIANT)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT)
 
-.PHONY: synth floorplan place cts route final views signoff check-place report-place \
+.PHONY: synth floorplan place cts route final eco views signoff check-place report-place \
 	report-cts report-route picture picture-routed check-floorplan check-floorplan-fault \
 	ci-flow clean-flow
 
@@ -32,6 +32,19 @@ route: cts
 
 final: route
 	$(ORFS) final
+
+# Electrical ECO on the routed layout, into a variant of its own
+# (VARIANT_eco), which the flow's report and GDS steps then finish. Its
+# detailed routing does not finish yet (runs/route-4.rst), so make signoff
+# leaves it out.
+ECO_VARIANT = $(VARIANT)_eco
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(ECO_VARIANT)
+eco: final
+	rm -rf $(WORK)/results/ihp-sg13g2/porthole_rx/$(ECO_VARIANT)
+	mkdir -p $(WORK)/results/ihp-sg13g2/porthole_rx/$(ECO_VARIANT)
+	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco PRX_ECO_FROM=$(RESULTS) NUM_CORES=8
+	$(ORFS_ECO) do-6_report do-gds
 
 # Checks on the placed design
 # ORFS's run target pipes through tee and loses the exit status, so each check

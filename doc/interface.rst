@@ -194,7 +194,8 @@ seen high.
      - frame index of the peak's frame, which is the channel sample index
    * - 23:0
      - metric
-     - ``S`` of the peak, zero-extended
+     - ``S`` of the peak (21 bits, the sum of two 20-bit partial sums),
+       zero-extended, so bits 23:21 are always 0
 
 The order of records between channels is free. Records of one channel leave in
 the order of their peaks.

@@ -96,7 +96,7 @@ its hold equalled function mode's. DRC is the router's count.
      - 1,192,542
      - 56.4%
    * - route-3 (:doc:`route-2`)
-     - GDS, views
+     - GDS
      - 0.107
      - 0.000
      - 0.013
@@ -104,9 +104,20 @@ its hold equalled function mode's. DRC is the router's count.
      - 0
      - 1,194,127
      - 56.4%
+   * - :doc:`route-4` (:doc:`cts-3`, :doc:`signoff-2`)
+     - GDS, whole sign-off
+     - 0.278
+     - 0.000
+     - 0.001
+     - 0
+     - 0
+     - 1,184,595
+     - 56.1%
 
 Cell area counts every standard cell, and utilization adds the 623,167 um2 of
 macros over the 3,220,567 um2 core. place-1 and place-2 ran on the RTL while
 it was landing, place-3 on the RTL of commit f694f50, and the later runs on
-that of commit 3edbd2f. ``placed_base.png`` is the picture of place-3 and
-``routed_base.png`` that of route-3, with the clock nets' wiring.
+that of commit 3edbd2f, at which the RTL is frozen (:doc:`rtl-freeze`).
+``placed_base.png`` is the picture of place-3 and ``routed_base.png`` that
+of route-4, with the clock nets' wiring. The stop-restart results are in
+:doc:`stop-restart`.

@@ -89,9 +89,27 @@ register, behind seven delay buffers and its gate:
    0.208  2.189 ^ u_frame_input.u_clock_gate_tag.u_gate/GCLK
    2.709 ^ u_frame_input.expected_frame[30]/CLK   (3 tree buffers)
 
-ck and cm were judged at the tree only and are not in the flow: the
-session's time went to the whole sign-off run of route-4. cm's three changes
-are the next step, and routing adds to these figures (route-3: 3.58 ns
-routed).
+cm was then routed with the same flow otherwise. On the extracted layout
+it came out worse than route-4, not better:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree, placement parasitics
+     - Routed and extracted
+   * - r4 (route-4)
+     - 2.874 ns, 0.594 ns
+     - 2.720 ns, 0.724 ns
+   * - cm
+     - 2.709 ns, 0.595 ns
+     - 2.932 ns, 0.908 ns
+
+In cm the latest routed register is in the derotator
+(``product_sum[17]``), and the earliest in the frame input, so the routed
+tree moves by 0.2 to 0.3 ns either way against the placement estimate, in
+both directions. The tree's figures at placement therefore cannot rank
+changes of this size; the next runs are judged at global route, on the
+router's wires, before one is carried to GDS. ck and cm are not in the flow.
 
 The flow takes r4's tree. It was carried to GDS as route-4.

@@ -17,44 +17,48 @@ review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The block is **not signed off**. It is routed to GDS at full size (LANES = 4,
-57,555 placed cells at place-4, nine macros), and a whole sign-off run on the
-routed database of route-2 is recorded in runs/signoff-1.rst; route-3 is the same
-flow (commit ede9095) run again from scratch, and its slack, electrical and
-clock figures come from a partial sign-off run. Figures name their run;
-runs/ has the records.
+The block is **not signed off**. The RTL is frozen at commit 3edbd2f
+(runs/rtl-freeze.rst). route-4, the flow of commit 9366ca1 run from a clean
+build folder, is routed to GDS at full size (LANES = 4, 57,567 placed and
+61,898 routed cells, nine macros), and its whole sign-off run is recorded in
+runs/signoff-2.rst and runs/signoff.csv: 27 checks pass, clocks and electrical are open, and the record check failed only on a pending row that the run made obsolete (removed since). The figures below
+come from that run unless another run is named; runs/ has the records.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_dsp period, slow corner with OCV | 7.143 ns, setup and hold slack >= 0 | setup +0.107 ns at slow, hold +0.013 ns at fast, both modes | route-3 (flow of ede9095), sign-off slack check |
+| clk_dsp period, slow corner with OCV | 7.143 ns, setup and hold slack >= 0 | met in both modes (flow report: setup +0.278 ns at slow, hold +0.001 ns at fast) | route-4, sign-off slack check |
 | Frame cycles (most cycles of any stage per frame) | at most 270 | 263 | bench workload run |
-| Floorplan | 1.6:1 at 52% | 2,298.24 x 1,436.40 um die, 1.600:1, 51.4% | place-3, check_floorplan |
+| Floorplan | 1.6:1 at 52% | 2,298.24 x 1,436.40 um die, 1.600:1; 51.8% placed, 56.1% routed | route-4, check_floorplan |
 | Pins | north edge, neighbours' order | all 122 on the north edge in order | check_floorplan |
-| Layers | signals Metal2 to Metal5, grid on TopMetal1 | met; routing, antenna, grid, DRC, LVS and placement checks pass | sign-off run of ede9095 |
-| Clock insertion delay | at most 2.7 ns | clk_dsp 3.56 ns (open); clk_adc 1.40, clk_sys 1.25, clk_ring 2.22 | route-3 |
-| Clock skew | 0.6 ns clk_dsp, 0.8 ns others | clk_dsp 1.15 ns (open); others 0.12 to 0.26 | route-3 |
-| Resets | recovery and removal met | met in both modes at both corners | sign-off slack check |
-| I/O budgets | per the locked limits | sdc, constrained and exceptions checks pass | sign-off run of ede9095 |
-| Static IR drop | 3% per rail | passes, fed over the TopMetal1 pin shapes | sign-off ir check of ede9095 |
-| Stop-restart | zero errors, RTL and routed netlist | zero errors on RTL (16 stops per clock) and on the routed netlist from four starts | bench stop_restart, sign-off gatesim of ede9095 |
+| Layers | signals Metal2 to Metal5, grid on TopMetal1 | met; routing, antenna, grid, DRC, LVS and placement checks pass | route-4 sign-off |
+| Clock insertion delay | at most 2.7 ns | clk_dsp 2.720 ns (open); clk_adc 1.31, clk_sys 0.99, clk_ring 2.00 | route-4, make check-clocks |
+| Clock skew | 0.6 ns clk_dsp, 0.8 ns others | clk_dsp 0.724 ns (open); others 0.10 to 0.20 | route-4, make check-clocks |
+| Clock edges | 150 ps at every clock pin (typical corner) | 14 of 9,894 pins over, worst 527 ps (open) | route-4 sign-off clocks check |
+| Slew, capacitance, fanout | Liberty's limits | 20 pins over slew (worst 3.48 ns against 2.51), 19 over 300 fF, one clock buffer with 16 loads (open) | route-4 sign-off electrical check |
+| Resets | recovery and removal met, release in one cycle | met in both modes at both corners; clk_dsp release reaches all 789 reset pins with 2.89 ns recovery slack | sign-off slack check, make check-clocks |
+| I/O budgets | per the locked limits | sdc, constrained and exceptions checks pass | route-4 sign-off |
+| Static IR drop | 3% per rail | passes, fed over the TopMetal1 pin shapes | route-4 sign-off ir check |
+| Stop-restart | zero errors, RTL and routed netlist | zero errors, 16 stops per clock, on RTL and on the routed netlist from four starts (runs/stop-restart.rst) | bench stop_restart, sign-off gatesim |
 | Coverage | 90% lines and branches | 99.5% lines, 98.5% branches | sign-off coverage check |
-| Mutants | 85% of 30, 70% of 20 | 90% and 85% | sign-off mutants check |
+| Mutants | 85% of 30, 70% of 20 | 90% and 85%; six survivors listed in tb/README.rst | sign-off mutants check |
 
 Closed: the specification and review table, the reference model, the full
-RTL, the testbench (12 runs, all passing), constraints for both modes, the
-flow from synthesis to GDS with the designed floorplan, grid, scan and
-clock trees, and CI. Open, each with its figure in signoff/pending: crossings
-not yet listed for the crossings check, three constant metric bits not yet
-allowed, nets from band 1 to band 2 over the slew and capacitance limits, two clock pins over the 150 ps slew limit, and the clk_dsp insertion
-delay and skew, and 62 registers that the rtl check could not pair with the
-RTL. The kit's DRC passes (density not checked), and the run's power is 94.7 mW
-(runs/signoff-1).
+RTL (frozen), the testbench (12 runs, all passing), constraints for both
+modes, the flow from synthesis to GDS with the designed floorplan, grid, scan
+and clock trees, the crossing schemes of every clock-domain crossing, the
+project's own scan, four-state and clock checks, and CI. Open, each with its
+figure in signoff/pending: eleven band 1 to band 2 nets over the slew and
+capacitance limits and one clock buffer over the fanout limit (the ECO stage
+that repairs them, `make eco`, does not finish its routing yet), 14 clock
+pins with slow edges where a tree branch crosses the macro rows, and the
+clk_dsp insertion delay and skew (runs/cts-3.rst). The hand-off views
+(`make views`) were built from route-4: GDS, LEF abstract, netlist, SPEF and Liberty for the slow, typical and fast corners (each Liberty in a session of its own), and the SDC of both modes.
 
 ## Test command
 
 `make ci` is the test command that CI runs (`.ci/run`). It runs the reference
 model's self-checks, `signoff run signoff/porthole_rx.toml --only
-lock,design,bench,mutants`, the flow from synthesis through placement with its
+lock,design,bench,coverage,mutants`, the flow from synthesis through placement with its
 constraint, macro, supply and floorplan checks (`make ci-flow`), `signoff run
 --early` on the placed database, and the floorplan check against planted bad
 inputs. It ends with a line `N passed, N failed`.
