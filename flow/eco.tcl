@@ -52,8 +52,8 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # Clock nets over the fanout limit
 # Cutting a delay chain hands the chain's loads to the buffer above it, which
-# can leave a tree buffer with more than 8 loads. The extra loads get a
-# buffer of their own at their centre.
+# can leave a tree buffer with more than 8 loads. All loads past the
+# seventh get a buffer of their own at their centre.
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
     continue
@@ -71,7 +71,7 @@ foreach inst [$block getInsts] {
   if {[llength $loads] <= 8} {
     continue
   }
-  set moved [lrange $loads 8 end]
+  set moved [lrange $loads 7 end]
   set x 0
   set y 0
   set pins {}

@@ -74,9 +74,30 @@ cells, 30 nets. The stage does not finish yet:
   get new guides from ``global_route -end_incremental``, so the destroyed
   nets had none.
 
-The next attempt runs a full global route for guides after the wires are
-destroyed, or keeps the SRAM and port nets and routes only the 30 touched
-nets. The stage is not part of ``make signoff`` until it finishes clean.
+A second variant of the script destroyed every signal wire and routed the
+whole block again from a full global route (62,393 nets, 0 overflow).
+Detailed routing then finished with 0 violations in 17 minutes, but the
+result was worse than route-4, since nothing repaired timing after the new
+wires (``flow/report_stage.tcl`` on its 6_1_fill database):
+
+.. code-block:: text
+
+   corner  setup WNS  setup TNS  failing   hold WNS   hold TNS  failing
+   slow       -0.119     -0.119        1      0.095      0.000        0
+   fast        2.619      0.000        0     -0.060     -0.316        8
+
+   clk_dsp   slow   registers   8600    1.989    2.401    2.993    1.004
+
+route-4's own slew misses were gone, but three nets that were over the
+limit in route-3 came back (up to 3.06 ns) and two new ones came out at 4.5
+and 4.0 ns, check_antennas found 46 pin violations (the route stage's
+antenna repair did not run again), and the split clock buffer was left with
+9 loads, one too many (fixed in the script: the new buffer counts as a
+load). So a whole new route is not an ECO here. The next attempt keeps
+every wire that the repair did not touch and gets the router past the
+DRT-1010 jogs, for instance by rerouting only the 30 touched nets with
+guides of their own. The stage is not part of ``make signoff`` until it
+finishes clean.
 
 Utilization came to 56.1% (1,184,595 um2 of cells, 61,898 cells), against
 51.8% placed.
