@@ -348,8 +348,9 @@ acknowledged, and the other side clears itself synchronously.
        counted as drops.
    * - ``rst_ring_n``
      - 2 clk_ring cycles
-     - clears the ring segment, the holding registers and the update count.
-       The dsp and adc sides then take the cleared settings.
+     - clears the ring segment, the holding registers and the update count,
+       and sets the cleared flag. The dsp and adc sides then take the
+       cleared settings, whatever the count was before the reset.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``evt_tvalid`` is low, samples are not written, and ring updates are ignored.
@@ -416,16 +417,25 @@ the segment's ``read_only`` bit is set, and in either case copies the status
 into the segment for readback. Configuration therefore takes effect with no
 further ring edges.
 
-The dsp side compares the Gray-coded update count with the count that it last
-applied. When they differ it copies the holding registers, checks that the
-count did not move during the copy (and copies again if it did), performs the
-memory write command if the update carries one, and then records the count as
-applied, which is the acknowledge. Settings take effect for the first channel
-sample of the next frame that leaves the derotator. The adc side takes
-``dc_shift`` the same way with its own applied count. A copy also follows the
-release of either side's reset. The controller must read ``dsp_pending`` as 0
-before it sends the next memory write command; an update that arrives while
-``dsp_pending`` is 1 sets ``overrun``.
+The dsp side compares the Gray-coded update count and the ring's cleared flag
+with the values that it last applied. When either differs it copies the
+holding registers, checks that neither moved during the copy (and copies again
+if one did), performs the memory write command if the update carries one, and
+then records both as applied, which is the acknowledge. Settings take effect
+for the first channel sample of the next frame that leaves the derotator. The
+adc side takes ``dc_shift`` the same way with its own applied values. A copy
+also follows the release of either side's reset. The controller must read
+``dsp_pending`` as 0 before it sends the next memory write command; an update
+that arrives while ``dsp_pending`` is 1 sets ``overrun``.
+
+``rst_ring_n`` sets the cleared flag and the next update clears it. The count
+alone cannot mark a ring reset, because the count wraps at 256. After exactly
+256 updates, for example, a ring reset takes the count from 0 to 0, which is
+the count that both sides have applied, and only the flag tells them to take
+the cleared settings. The first update after a ring reset changes the flag
+and one count bit on the same clk_ring edge, which the check after the copy
+covers. ``dsp_pending`` and ``adc_pending`` follow the count alone, so they do
+not show the copy that follows a ring reset.
 
 Unit boundaries
 ---------------

@@ -77,6 +77,7 @@ module porthole_rx #(
   logic [31:0] hold_channel_enable;
   logic [3:0]  hold_dc_shift;
   logic [7:0]  update_count_gray;
+  logic        update_count_cleared;
   logic        status_request;
   logic        status_acknowledge;
   logic [65:0] status_snapshot;
@@ -98,6 +99,7 @@ module porthole_rx #(
     .hold_channel_enable(hold_channel_enable),
     .hold_dc_shift(hold_dc_shift),
     .update_count_gray(update_count_gray),
+    .update_count_cleared(update_count_cleared),
     .status_request(status_request),
     .status_acknowledge(status_acknowledge),
     .status_snapshot(status_snapshot),
@@ -120,6 +122,7 @@ module porthole_rx #(
     .rst_n(adc_rst_n),
     .hold_dc_shift(hold_dc_shift),
     .update_count_gray(update_count_gray),
+    .update_count_cleared(update_count_cleared),
     .dc_shift(dc_shift),
     .applied_gray(adc_applied_gray)
   );
@@ -218,6 +221,7 @@ module porthole_rx #(
     .hold_unique_word(hold_unique_word),
     .hold_channel_enable(hold_channel_enable),
     .update_count_gray(update_count_gray),
+    .update_count_cleared(update_count_cleared),
     .status_request(status_request),
     .status_acknowledge(status_acknowledge),
     .status_snapshot(status_snapshot),

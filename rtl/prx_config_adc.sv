@@ -9,6 +9,7 @@ module prx_config_adc (
 
   input  logic [3:0] hold_dc_shift,
   input  logic [7:0] update_count_gray,
+  input  logic       update_count_cleared,
 
   output logic [3:0] dc_shift,
   output logic [7:0] applied_gray
@@ -22,6 +23,7 @@ module prx_config_adc (
     .clk(clk),
     .rst_n(rst_n),
     .update_count_gray(update_count_gray),
+    .update_count_cleared(update_count_cleared),
     .settled(),
     .load(load),
     .copied(copied),

@@ -3,9 +3,12 @@
 // The 152-bit segment shifts toward bit 0 on every clk_ring edge without
 // ring_update. The edge with ring_update copies the segment into the holding
 // registers and advances the Gray-coded update count unless read_only is set,
-// and in either case loads the status into the segment. The dsp status comes
-// from a snapshot that the dsp side takes on each toggle of a request and
-// holds until the next one, so a capture never sees a torn value.
+// and in either case loads the status into the segment. The reset also sets
+// a cleared flag, which the next update clears, because a reset after a
+// multiple of 256 updates leaves the count where both sides last applied it.
+// The dsp status comes from a snapshot that the dsp side takes on each toggle
+// of a request and holds until the next one, so a capture never sees a torn
+// value.
 module prx_ring (
   input  logic         clk,
   input  logic         rst_n,
@@ -25,6 +28,7 @@ module prx_ring (
   output logic [31:0]  hold_channel_enable,
   output logic [3:0]   hold_dc_shift,
   output logic [7:0]   update_count_gray,
+  output logic         update_count_cleared,
 
   // status from the dsp and adc sides
   output logic         status_request,
@@ -95,11 +99,13 @@ module prx_ring (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      update_count      <= '0;
-      update_count_gray <= '0;
+      update_count         <= '0;
+      update_count_gray    <= '0;
+      update_count_cleared <= 1'b1;
     end else if (hold_load) begin
-      update_count      <= update_count_next;
-      update_count_gray <= update_count_next ^ (update_count_next >> 1);
+      update_count         <= update_count_next;
+      update_count_gray    <= update_count_next ^ (update_count_next >> 1);
+      update_count_cleared <= 1'b0;
     end
   end
 

@@ -12,6 +12,92 @@ constants or merged, and are listed under ``[[retimed]]`` in the sign-off
 configuration; the three constant metric bits (``evt_tdata[23:21]``) are the
 specified width of S in a 24-bit field.
 
+Change after the freeze
+----------------------
+
+commit: (set at landing)
+
+A review of the frozen RTL found that the ring's update count wraps at 256.
+A ``rst_ring_n`` after exactly a multiple of 256 updates therefore takes the
+count from 0 to 0, the value that the dsp and adc sides have already applied,
+so neither side copies the cleared holding registers and the settings of the
+last update stay in force. The specification says that the cleared settings
+take effect after a ring reset.
+
+We added a cleared flag to the ring segment's logic (``prx_ring``). The reset
+sets it and the next update clears it. Each side's update tracker takes it
+through a two-flop synchronizer beside the Gray count, copies when either
+differs from what it last applied, and repeats the copy if either moved
+during it. The first update after a ring reset changes the flag and one count
+bit on the same edge, which that repeat already covers. The top level carries
+the new net from the ring to both trackers, and the sign-off configuration
+lists ``u_ring.update_count_cleared`` with the synchronizer crossings. The
+status fields and the pending flags are unchanged.
+
+The ``reset_ring`` run gained a last phase. It loads settings that differ
+from the cleared ones in every field (``dc_shift`` 1), sends 256 updates in
+all, resets the ring alone and streams two bursts. The one on channel 11 lies
+wholly before the next update and must raise no event. The one on channel 20
+has its first 8 chips before that update, and its record shows whether they
+passed DC removal. On the frozen RTL the run fails:
+
+.. code-block:: text
+
+   1226994.6 ns ring reset wrap: 256 updates, update_count 0, applied_count 0, adc_pending 0
+   BENCH ERROR 1504350.2 ns reset_ring: unexpected record 5800000158000838; none expected in channel 11
+   BENCH ERROR 1628670.2 ns reset_ring: unexpected record a000000196000544; next expected in channel 20: a0000001960004d0
+   BENCH ERROR 1781196.4 ns reset_ring: ring reset wrap: expected record a0000001960004d0 (frame serial 469) never arrived
+   reset_ring: 4 records received, 3 raised by the model, 250433 clk_dsp cycles, 48 ring statuses
+   BENCH FAIL: 3 errors
+
+After the change:
+
+.. code-block:: text
+
+   1226994.6 ns ring reset wrap: 256 updates, update_count 0, applied_count 0, adc_pending 0
+   1645969.6 ns ring reset wrap: committed 475 dropped 0 event_drops 0 frame_cycles 263 adc_stopped 0
+   reset_ring: 3 records received, 3 raised by the model, 230431 clk_dsp cycles, 48 ring statuses
+   BENCH PASS
+
+The channel 20 check was also run once on a copy of the changed RTL whose adc
+side was left without the flag. It failed with the two channel 20 errors
+above and without the channel 11 one, so each burst checks one side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Frozen RTL (3edbd2f)
+     - After the change
+   * - ``reset_ring`` with the new phase
+     - BENCH FAIL, 3 errors
+     - BENCH PASS
+   * - the other eleven runs
+     - BENCH PASS (bench before the new phase)
+     - BENCH PASS
+   * - ``reset_ring`` run time
+     - 2.4 s (without the phase)
+     - 4.3 s
+
+The sign-off groups that need only the sources, run on the changed tree with
+``signoff run signoff/porthole_rx.toml --only lock,design,bench``, gave:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        18 of 18 items passed, 288 s
+   SIGNOFF PARTIAL porthole_rx (not signed off): 3 passed; not run: coverage, mutants, gatesim, ...
+
+The twelve runs took 39.4 s of simulation together (``rtl_simulation_s``),
+close to the 40 s that the sign-off asks for. The new phase is part of
+``reset_ring`` because the bench already has the twelve runs that the
+sign-off allows.
+
+The layout of route-4 and every run before it were built from the frozen RTL
+and do not contain the flag. Coverage, mutants, gate-level simulation and the
+rtl and crossing checks were not run on the changed RTL.
+
 Measured size
 -------------
 

@@ -82,6 +82,12 @@ load_ff = 10
 figure = "bench_frame_cycles"  # FIGURE frame_cycles from the workload run
 max = 270
 
+# outline fixed at RTL freeze: 1.6:1 with the placed design at 52% utilization
+# (1,043,888 um2 of cells and 623,167 um2 of macros in a 2,298.24 x 1,436.40 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 3310000
+
 # every other port, both modes: drive and load only
 [[timing.port]]
 name = "*"

@@ -54,7 +54,7 @@ from = [
   "u_event_fifo.write_gray", "u_event_fifo.read_gray",
   "u_event_fifo.write_request", "u_event_fifo.write_acknowledge",
   "u_event_fifo.read_request", "u_event_fifo.read_acknowledge",
-  "u_ring.update_count_gray", "u_ring.status_request",
+  "u_ring.update_count_gray", "u_ring.update_count_cleared", "u_ring.status_request",
   "u_config.status_acknowledge", "u_config_adc.applied_gray",
 ]
 reason = "stop detector toggle, Gray-coded FIFO pointers and update counts, and the request and acknowledge toggles of the FIFO clear and status handshakes, each bit through two flops"

@@ -1485,6 +1485,59 @@ module porthole_rx_tb;
     drain(20000);
     check_complete("reset_ring");
     check_counts("reset_ring", status);
+    ring_reset_wrap();
+  endtask
+
+  // rst_ring_n after a multiple of 256 updates, which brings update_count
+  // back to the value that both sides last applied. Until the next update
+  // the settings are the cleared ones: burst A raises no event, and the
+  // early chips of burst B pass without DC removal, which its record shows.
+  task automatic ring_reset_wrap();
+    logic [151:0] status;
+    longint      start;
+
+    // every field away from its cleared value, then updates up to 256
+    configure(24'd300, WORD, 32'hffff_ffff, 4'd1);
+    u_ring.send_settings();
+    while ((u_ring.updates & 255) != 255)
+      u_ring.send_settings_short();
+    u_ring.send_settings();
+    wait_adc(20);
+    u_ring.read_status(status);
+    $display("%0t ring reset wrap: %0d updates, update_count %0d, applied_count %0d, adc_pending %0d",
+             $realtime, u_ring.updates, u_ring.update_count(status), u_ring.applied_count(status),
+             u_ring.adc_pending(status));
+    if (u_ring.updates != 256 || u_ring.dsp_pending(status) || u_ring.adc_pending(status))
+      fail("ring reset wrap: 256 updates not all applied");
+
+    // the ring alone
+    @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    configure(24'd0, 16'd0, 32'd0, 4'd0);
+    repeat (2)
+      @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    wait_dsp(100);
+
+    // burst A whole, burst B up to chip 8
+    start = u_adc.next_index / 32;
+    u_adc.burst_count = 0;
+    u_adc.add_burst(11, start + 2, 400);
+    u_adc.add_burst(20, start + 64, 400);
+    start_stream();
+    wait_index(32 * (start + 72));
+    hold_stream();
+    // frames already committed leave the lanes before the settings change
+    wait_dsp(1200);
+    configure(24'd300, WORD, 32'h0010_0000, 4'd0);
+    u_ring.send_settings();
+    wait_adc(20);
+    release_stream();
+    wait_index(32 * (start + 196));
+    stop_stream();
+    drain(20000);
+    check_complete("ring reset wrap");
+    check_counts("ring reset wrap", status);
   endtask
 
   // all four resets together

@@ -291,6 +291,21 @@ module prx_tb_ring (
     send(1'b0, 1'b0, 0, '0);
   endtask
 
+  // Settings update of 77 shifts. It needs bits 151:77 of the segment at
+  // zero, as an update capture or zero shifts leave them, and moves those
+  // zeros into read_only and cmd_valid while the settings fields come in.
+  task automatic send_settings_short();
+    logic [151:0] word;
+    word = make_word(1'b0, 1'b0, 1'b0, 0, '0);
+    for (int i = 75; i < 152; i++) begin
+      step_kind.push_back(SHIFT);
+      step_din.push_back(word[i]);
+    end
+    step_kind.push_back(UPDATE);
+    step_din.push_back(1'b0);
+    wait_steps();
+  endtask
+
   // read-only update, then the status shifted out
   task automatic read_status(output logic [151:0] s);
     int count;
