@@ -1,51 +1,415 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``porthole_rx`` beside the ADC
-interface and the RV32 controller.
+``porthole_rx`` is one flat block with nine SRAM macros and four unrelated
+clocks. It sits with its north edge against the ADC interface and the RV32
+controller. These notes are for the chip team that places it, and they give
+what the hand-off views cannot show: how to start the block, how to stop its
+clocks, how to program it, and what the supply, power and timing figures
+assume. The behaviour itself is in :doc:`specification` and the ports in
+:doc:`interface`.
 
-Placement and pins
-------------------
+Unless another run is named, the figures come from route-4 (flow of commit
+9366ca1, RTL of 3edbd2f) and its whole sign-off run, signoff-2. The block is
+not signed off yet. Its open items (slew and capacitance on eleven nets
+between the logic bands, one clock buffer over its fanout limit, slow edges
+on 14 clock pins, and the clk_dsp insertion delay and skew) are listed in the
+project README.
 
-Every pin is on the north edge, in the order of :doc:`interface` from west to
-east: ADC, clock controller, test, controller fabric, ring. The pin order file
-is written by the floorplan script of the flow and is part of the hand-off.
-The supply pins are the TopMetal1 straps. TopMetal2 is the chip's and the block
-leaves it empty, so the chip's TopMetal2 straps may cross it anywhere.
+Hand-off views
+--------------
 
-Power
------
+``make views`` writes every view from the final database into the ``views``
+folder of the flow results.
 
-The block is fed where the chip's TopMetal2 straps cross its TopMetal1 straps.
-The static IR-drop limit of 3% per rail is the block's share. Its sign-off
-analysis feeds the grid at those crossings only, at the strap pitch given in
-:doc:`floorplan`, and not at every strap.
+.. list-table::
+   :header-rows: 1
 
-Clocks and resets
------------------
+   * - File
+     - Contents
+   * - ``porthole_rx.gds``
+     - the layout, macros merged
+   * - ``porthole_rx.lef``
+     - abstract: Metal1 to TopMetal1 are blocked over the core, and the pins
+       are the signal ports on Metal4 and the supply straps on TopMetal1
+   * - ``porthole_rx.v``
+     - netlist with the antenna diodes, without fill and decap cells
+   * - ``porthole_rx_slow.spef``, ``_typ``, ``_fast``
+     - one extraction with the kit's nominal rules, capacitance scaled by
+       1.12, 1.0 and 0.88
+   * - ``porthole_rx_slow.lib``, ``_typ``, ``_fast``
+     - timing models in function mode, each made in a session of its own
+   * - ``porthole_rx_func.sdc``, ``porthole_rx_shift.sdc``
+     - the block's constraints for each mode, standalone (see Delivered SDC)
+   * - ``porthole_rx_pins.csv``
+     - every signal port with its direction, side, layer and position, from
+       west to east
 
-The four clocks are unrelated and every crossing between them is inside the
-block. The clock controller may stop clk_dsp only while ``idle_ack`` is high,
-and must restart it before it lowers ``idle_req``. clk_adc, clk_sys and
-clk_ring may stop at any edge. Each reset is asynchronous, active low and
-released inside the block. Hold each reset low for at least the length in the
-reset table of :doc:`specification`.
+The timing models cover function mode only. Scan shift is timed on the
+netlist with the shift SDC.
 
-Controller
-----------
+Pins
+----
 
-The controller loads the coefficients and the derotator programs with memory
-write commands over the ring, one command per update, and waits for
-``dsp_pending`` to read 0 (by ``read_only`` polls) before the next command.
-After ``rst_dsp_n`` both memories are zero and must be loaded again. The frame
-index in a record wraps after 2^34 frames (9.5 hours) and the controller
-extends it.
+All 122 signal ports are on Metal4 on the north edge, in the order of the
+interface's Ports table from west to east, and every bus runs from its top
+bit. ``flow/pin_order.tcl`` writes the pin order file from the final
+database, and ``scripts/check_pin_order.py`` checks it against the Ports
+table: every port present once, on the north edge, at one height, in the
+table's order. ``make views`` fails when the check fails, and ``make
+check-pin-order-faults`` shows the check failing on planted files (two ports
+swapped, two bus bits swapped, a port on the east side, a port missing, an
+unreadable line, no file, no Ports table). The first lines of the file for
+route-4:
+
+.. code-block:: text
+
+   order,port,direction,side,layer,x_um,y_um
+   1,adc_data[23],input,north,Metal4,109.920,1435.900
+   2,adc_data[22],input,north,Metal4,120.000,1435.900
+   3,adc_data[21],input,north,Metal4,130.080,1435.900
+
+The pin groups and their pitches are in :doc:`floorplan`, section Pins.
+
+Power-up
+--------
+
+The block's control registers have no defined value until their reset, and
+the two memory sweeps that clear the coefficient and derotator state memories
+are started by a dsp reset. Every reset must therefore be asserted after power
+is up, before the block is used:
+
+1. Keep ``test_mode`` and ``scan_en`` low.
+2. Start clk_dsp, clk_adc, clk_sys and clk_ring.
+3. Drive all four reset ports low and hold each one for at least its minimum
+   length (table below) with its clock running.
+4. Release the resets, in any order.
+5. Wait for the sweeps, 256 clk_dsp cycles for the coefficients and 64 for
+   the derotator state. A ring command that arrives earlier waits for them.
+6. Load the settings, the coefficients and the derotator programs over the
+   ring (see Programming).
+
+This is the sequence that the testbench uses in every run, and that the
+gate-level runs of signoff-2 used from all-ones and three random start
+states: the clocks start first, each reset falls about 400 ns later, and the
+four resets are released in a random order within 50 ns. A reset port that
+is held low from power-on, with no falling edge after the clocks start, has
+not been simulated. In simulation the reset flip-flops act on a falling edge
+of the synchronized reset, and from an all-zero start state there is none
+unless the reset port falls after the clocks run, so a chip-level simulation
+must give the block that edge.
+
+.. list-table:: Reset lengths (the specification, section Clocks, resets and modes)
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - At the function clock
+   * - ``rst_dsp_n``
+     - 4 clk_dsp cycles
+     - 28.6 ns at 140 MHz
+   * - ``rst_adc_n``
+     - 2 clk_adc cycles
+     - 125 ns at 16 MHz
+   * - ``rst_sys_n``
+     - 2 clk_sys cycles
+     - 40 ns at 50 MHz
+   * - ``rst_ring_n``
+     - 2 clk_ring cycles
+     - 200 ns at 10 MHz
+
+Each reset asserts asynchronously and is released through a two-flop
+synchronizer of its own domain. A dsp reset also empties the input and event
+FIFOs through their clear handshakes, which need the other side's clock. If
+clk_sys is stopped during a dsp reset, the event FIFO stays blocked until
+clk_sys runs again, and records raised meanwhile are dropped and counted in
+``event_drops``. After any later dsp reset both memories are zero again and
+must be reloaded.
+
+Clocks and clock stops
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Stop
+     - What the block does
+   * - clk_dsp
+     - 140 MHz
+     - only after the idle handshake
+     - keeps every state, pending peaks included, and accepts samples again
+       from the next index that is a multiple of 32
+   * - clk_adc
+     - 16 MHz
+     - at any edge
+     - reports a stop within 32 clk_dsp cycles (``adc_stopped``), drops the
+       partial frame and keeps the sample index. After the restart the input
+       FIFO's clear takes about 9 clk_adc cycles, and capture writes again
+       from the next multiple of 32
+   * - clk_sys
+     - 50 MHz
+     - at any edge
+     - holds ``evt_tvalid`` and ``evt_tdata``, and events wait in the event
+       FIFO (see Event stream)
+   * - clk_ring
+     - 10 MHz
+     - at any edge, and it runs only while loading
+     - keeps the holding registers, so the settings stay in force
+
+The clock controller stops clk_dsp with the idle handshake. It raises
+``idle_req`` and waits for ``idle_ack``, which rises once ``idle_req`` has
+been high for at least 32 cycles, the partial frame has been dropped and
+every committed frame's records are in the event FIFO. It may stop clk_dsp
+only while ``idle_ack`` is high, and must restart clk_dsp before it lowers
+``idle_req``. ``idle_ack`` falls one cycle after ``idle_req``.
+
+The testbench's stop_restart run stops each of the four clocks 16 times at
+random phases while a burst stream runs. On the RTL, and on the synthesized
+and the routed netlists of route-4 from four start states each, every
+record matched the reference model with no error (the run record
+Stop-restart results). All these runs use one stimulus seed.
+
+Event stream
+------------
+
+Records leave on an AXI4-Stream master without ``tlast`` or ``tkeep``, and
+``evt_tvalid`` stays high with the same record until ``evt_tready`` is seen.
+While clk_sys is stopped or ``evt_tready`` is low, records wait in the
+16-entry event FIFO and the output register, 17 in all. A channel reports at
+most one event per 64 frames of 2 us, so the 32 channels raise at most one
+event per 4 us, and 16 entries hold 64 us of events at that rate.
+
+The longest clk_sys stop (or ``evt_tready`` low time) that the chip may
+impose is therefore 64 us if no record may be lost at the highest event
+rate. A longer stop loses nothing while fewer than 16 events are raised
+during it. A record that finds the FIFO full is dropped and counted in
+``event_drops``, and the next record written has its drop flag set. In the
+stop_restart run the event FIFO dropped no record.
+
+Programming
+-----------
+
+The controller programs the block over the ring: a 152-bit segment on
+clk_ring, shifted in bit 0 first, and applied by one clk_ring edge with
+``ring_update`` high. Each update takes 153 clk_ring edges, 15.3 us at
+10 MHz. The fields are in :doc:`interface`, section Ring segment.
+
+1. Shift in the settings and, if needed, one memory write command
+   (``cmd_valid``, ``cmd_target``, ``cmd_address``, ``cmd_data``), then
+   raise ``ring_update`` for one edge.
+2. Poll: send an update with ``read_only`` set and shift the status out.
+   Repeat until ``dsp_pending`` reads 0. A ``read_only`` update changes no
+   setting and never overwrites a command that is still waiting.
+3. Only then send the next update with a memory write command. An update
+   that arrives while ``dsp_pending`` is 1 sets ``overrun``.
+
+After a dsp reset the controller loads the coefficients (256 words) and the
+derotator programs (``{rate, doppler}`` at state addresses 32 to 63). The
+sweeps leave both memories at zero, so only non-zero words need a command.
+The workload run of signoff-2 loads its words this way with clk_ring at
+10 MHz, and its sample stream started at 4,259 us. The frame index in a
+record wraps after 2^34 frames (9.5 hours), and the controller extends it.
 
 Scan
 ----
 
-Eight chains, ``scan_in[i]`` to ``scan_out[i]``, each inside one clock domain
-(chains 0 to 4 on clk_dsp, 5 on clk_adc, 6 on clk_sys, 7 on clk_ring). In shift
-mode ``test_mode`` and ``scan_en`` are high and every clock runs at 25 MHz.
-``test_mode`` bypasses the reset synchronizers, so the reset ports control the
-flip-flops directly during test.
+In shift mode ``test_mode`` and ``scan_en`` are high and all four clocks run
+at 25 MHz. ``test_mode`` bypasses the reset synchronizers, so the reset ports
+drive the flip-flops directly, and ``scan_en`` also opens every clock gate.
+Each chain stays inside one clock domain. The lengths below are from the
+flow's scan report of route-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Shift time at 25 MHz
+   * - 0 to 4
+     - clk_dsp
+     - 1,720 each
+     - 68.8 us
+   * - 5
+     - clk_adc
+     - 795
+     - 31.8 us
+   * - 6
+     - clk_sys
+     - 93
+     - 3.7 us
+   * - 7
+     - clk_ring
+     - 406
+     - 16.2 us
+
+Only the shift is constrained and checked (shift SDC and the project's scan
+shift check). Capture cycles have no SDC of their own, and no test patterns
+are delivered.
+
+Supply and IR drop
+------------------
+
+The supply pins are the block's TopMetal1 straps, VDD and VSS, 2.2 um wide
+at a pitch of 75.6 um, running north to south over the whole core. They
+connect to the Metal1 rails of the cell rows and, through Metal5 straps, to
+the macros' supply pins. The block has no shape on TopMetal2, so the chip's
+TopMetal2 straps may cross it anywhere, and the block is fed where they
+cross its TopMetal1 straps.
+
+The static IR-drop check of signoff-2 passed against 3% per rail at the
+workload's power. It fed each net over all of its TopMetal1 pin shapes as
+ideal supplies, which means that every strap is held at the supply over its
+whole length. The chip's TopMetal2 crossings are not modelled. The 3% result
+holds for a chip grid that crosses every TopMetal1 strap often enough that
+the drop along the strap between crossings is small, and the drop from the
+chip's own grid comes on top. The run with feed points at the chip's actual
+crossings (the ``[power]`` section of the sign-off configuration can name
+them) has not been made. Since the drop rests on the power figure below, it is an estimate too.
+
+Port budgets
+------------
+
+Every input is driven by a sg13g2_buf_2 and every output loaded by 10 fF in
+both modes. The budgets count from the mean arrival of the port's clock at
+the block's registers. The one exception is the ADC inputs in function
+mode, which count from clk_adc at the pin because the ADC forwards its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Function mode (max, min)
+     - Scan shift (max, min)
+   * - ``adc_data``, ``adc_valid``
+     - clk_adc
+     - inputs 25.0, 0.0 ns, at the pin
+     - 10.0, 0.0 ns
+   * - ``idle_req``, ``idle_ack``
+     - clk_dsp
+     - 3.2, 0.0 ns
+     - 10.0, 0.0 ns
+   * - ``evt_tready``
+     - clk_sys
+     - input 9.0, 0.0 ns
+     - 10.0, 0.0 ns
+   * - ``evt_tdata``, ``evt_tvalid``
+     - clk_sys
+     - outputs 10.0, 0.0 ns
+     - 10.0, 0.0 ns
+   * - ``ring_din``, ``ring_update``, ``ring_dout``
+     - clk_ring
+     - 40.0, 0.0 ns
+     - 10.0, 0.0 ns
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - the chain's clock
+     - 2.0, 0.0 ns
+     - 10.0, 0.0 ns
+   * - ``rst_*_n``
+     - none
+     - at most 7.0 ns to the synchronizers, no hold
+     - at most 7.0 ns, no hold
+   * - ``test_mode``, ``scan_en``
+     - none
+     - held low
+     - held high
+
+An input budget of 3.2 ns, for example, means that ``idle_req`` is valid
+3.2 ns after clk_dsp reaches the block's registers, which is 3.2 ns plus the
+mean arrival after clk_dsp rises at the block's pin. An output budget counts
+back from the next edge at the registers in the same way. The mean arrivals
+of route-4 below convert the budgets to times at the pins. They come from
+the route-4 database with the views' SPEF, the same in both modes.
+
+.. list-table:: Mean clock arrival at the registers, route-4 (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - clk_dsp
+     - 2.307
+     - 1.503
+     - 1.043
+   * - clk_adc
+     - 1.239
+     - 0.782
+     - 0.519
+   * - clk_sys
+     - 0.929
+     - 0.576
+     - 0.375
+   * - clk_ring
+     - 1.857
+     - 1.168
+     - 0.777
+
+Power
+-----
+
+The workload power of signoff-2 is 92.5 mW, in function mode over the sample
+stream of the workload run (4,259 to 4,904 us), with extracted parasitics and
+the SDC's drivers and loads. Glitches are not counted. It is taken at the
+typical corner alone, and the macros' part rests on the SRAM's typical
+Liberty, so the figure is an estimate. The split between cells and macros was
+not recorded.
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - SRAM macros
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+
+The kit characterises the SRAM's fast corner at -55 C, not at -40 C as the
+cells, and it has no SRAM model at -40 C. Every fast-corner figure therefore
+times the macros on a colder die than the cells. This matters most for hold,
+which has 0.001 ns of slack at the fast corner in signoff-2.
+
+Delivered SDC
+-------------
+
+The block's constraints (the files for func and shift mode) state each port
+budget against the mean clock arrival through procedures of the sign-off
+tool, which a chip team does not have. ``flow/views.tcl`` reads each mode's
+constraints in a session with the final layout and the views' SPEF at the
+slow and fast corners, where those procedures pick the register clock pin
+nearest the mean arrival at every corner. ``write_sdc`` then writes every
+constraint as plain SDC. A port delay becomes a number with a
+``-reference_pin`` on that register's clock pin, for example:
+
+.. code-block:: tcl
+
+   set_input_delay 3.2000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_correlator.u_crossbar.frame_unique_word[20]$_DFFE_PP_/CLK}] [get_ports {idle_req}]
+
+The file is put in place only if it names none of the procedures that the
+constraints defined and sources no file. Then ``make views`` reads it back
+into a fresh session with only the delivered netlist, Liberty and SPEF,
+and requires the same clocks, the same ``check_setup`` result, the same
+worst slack from or to every data port at the slow and fast corners, and the
+same file when the session writes its constraints again. On a copy of the
+route-4 database both modes passed (479 lines of timing each, none
+different). The read-back was seen to fail on a function SDC that still
+called the procedures and on one with a single port budget changed.
+
+The reference pins name registers of the delivered netlist, so the SDC
+serves the block's netlist as delivered. With the block instanced in a chip
+netlist, the pin names take the instance path. Against the timing models,
+which have no inner pins, use the budgets above and the mean arrivals
+instead.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock insertion delay, skew and clk_dsp reset release on a porthole_rx database."""
+"""Clock insertion delay, skew and reset release on a porthole_rx database."""
 
 import argparse
 import ast
@@ -11,6 +11,7 @@ from concurrent.futures import ThreadPoolExecutor
 HERE = os.path.dirname(os.path.abspath(__file__))
 MODES = {"func": "constraints/porthole_rx_func.sdc", "shift": "constraints/porthole_rx_shift.sdc"}
 CORNERS = ["slow", "fast"]
+RESETS = ["rst_dsp_n", "rst_adc_n", "rst_sys_n", "rst_ring_n"]
 
 
 def tcl_list(text):
@@ -48,7 +49,7 @@ def number(text):
         return float(text)
 
 
-def session(args, mode, corner):
+def session(args, mode, corner, synchronizers=""):
     result = os.path.join(args.work, f"{mode}_{corner}.txt")
     log = os.path.join(args.work, f"{mode}_{corner}.log")
     if os.path.exists(result):
@@ -58,11 +59,12 @@ def session(args, mode, corner):
         "CLOCKS_DB": args.db,
         "CLOCKS_MODE": mode,
         "CLOCKS_CORNER": corner,
-        "CLOCKS_SDC": MODES[mode],
+        "CLOCKS_SDC": args.modes[mode],
         "CLOCKS_SPEF": args.spef or "",
         "CLOCKS_RESULT": result,
         "CLOCKS_TREE_FANOUT": str(args.tree_fanout),
-        "CLOCKS_RESET_SYNC": args.reset_sync,
+        "CLOCKS_RESETS": " ".join(RESETS),
+        "CLOCKS_SYNCHRONIZERS": synchronizers,
     })
     environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
     with open(log, "w") as handle:
@@ -90,14 +92,23 @@ def main():
     parser.add_argument("--max-skew", type=float, default=0.8, help="ns, the other clocks")
     parser.add_argument("--tree-fanout", type=int, default=64,
                         help="most clock pins on one net that still counts as a built tree")
-    parser.add_argument("--reset-sync", default="u_clock_reset.u_sync_reset_dsp.stage2*",
-                        help="last flop of the clk_dsp reset synchronizer")
+    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
+                        help="constraints of a mode to use instead of the project's")
     parser.add_argument("--dry-run", action="store_true",
                         help="report without judging, also before the tree")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
     failures = []
+    args.modes = dict(MODES)
+    for entry in args.sdc:
+        mode, _, path = entry.partition("=")
+        if mode not in MODES or not os.path.isfile(path):
+            print(f"clocks: FAIL --sdc {entry} names no mode or no file")
+            print("CLOCKS FAIL")
+            return 1
+        args.modes[mode] = path
+        print(f"clocks: {mode} constraints from {path}")
     if not os.path.isfile(args.db):
         print(f"clocks: FAIL database {args.db} does not exist")
         print("CLOCKS FAIL")
@@ -114,14 +125,24 @@ def main():
     if not args.spef and os.path.isfile(beside):
         args.spef = beside
 
-    runs = [(mode, corner) for mode in MODES for corner in CORNERS]
-    with ThreadPoolExecutor(max_workers=min(args.jobs, len(runs))) as pool:
-        outcomes = list(pool.map(lambda run: session(args, *run), runs))
+    # Shift mode bypasses the synchronizers, so function mode finds them first.
+    with ThreadPoolExecutor(max_workers=min(args.jobs, len(CORNERS))) as pool:
+        outcomes = list(pool.map(lambda corner: session(args, "func", corner), CORNERS))
+    found = {}
+    for mode, corner, lines, error in outcomes:
+        if not error:
+            found[corner] = [words[1] for words in lines if words[0] == "synchronizers"][:1]
+    handed = found.get("slow") or found.get("fast") or [""]
+    if len(set(tuple(value) for value in found.values())) > 1:
+        failures.append("the slow and fast sessions find different reset synchronizers")
+    with ThreadPoolExecutor(max_workers=min(args.jobs, len(CORNERS))) as pool:
+        outcomes += list(pool.map(lambda corner: session(args, "shift", corner, handed[0]), CORNERS))
 
     tree_built = True
     printed_tree = False
     arrivals = []
-    resets = []
+    synchronizers = []
+    releases = []
     for mode, corner, lines, error in outcomes:
         if error:
             failures.append(f"{mode} {corner}: {error}")
@@ -140,8 +161,10 @@ def main():
                 print(f"clocks: parasitics {words[1]}")
             elif words[0] == "arrivals":
                 arrivals.append((mode, corner, words[1:]))
-            elif words[0] == "reset":
-                resets.append((mode, corner, words[1:]))
+            elif words[0] == "synchronizer" and corner == "slow":
+                synchronizers.append(words[1:])
+            elif words[0] == "release":
+                releases.append((mode, corner, words[1:]))
 
     # insertion delay and skew
     if tree_built and arrivals:
@@ -173,23 +196,76 @@ def main():
         failures.append("no tree yet: insertion delay and skew need the clock tree")
 
     # reset release
-    for mode, corner, words in resets:
-        source, count, tied, reached = words[0], int(words[1]), int(words[2]), int(words[3])
-        worst, worst_pin, missed, missed_count = number(words[4]), words[5], words[6], int(words[7])
-        clocks = "propagated" if tree_built else "ideal"
-        if reached:
-            print(f"clocks: reset {mode} {corner}: {reached} of {count} clk_dsp reset pins reached from "
-                  f"{source} ({tied} tied high), worst recovery slack {worst:.3f} ns at {worst_pin} "
-                  f"({clocks} clocks)")
+    for port, last, stages in synchronizers:
+        if tcl_list(last):
+            print(f"clocks: {port} synchronizer {', '.join(reversed(tcl_list(stages)))}; "
+                  f"release from {', '.join(tcl_list(last))}")
         else:
-            print(f"clocks: reset {mode} {corner}: no clk_dsp reset pin reached from {source}")
-        if missed_count:
-            failures.append(f"reset {mode} {corner}: {missed_count} of {count} clk_dsp reset pins are not "
-                            f"reached from {source} ({', '.join(tcl_list(missed))})")
-        if reached and worst < 0:
-            failures.append(f"reset {mode} {corner}: recovery misses by {-worst:.3f} ns at {worst_pin}")
+            failures.append(f"no reset synchronizer found for {port}")
+    rows = []
+    for mode, corner, words in releases:
+        rows.append({
+            "port": words[0], "mode": mode, "corner": corner, "domain": " ".join(tcl_list(words[1])),
+            "source": words[2], "count": int(words[3]), "tied": int(words[4]), "reached": int(words[5]),
+            "recovery": number(words[6]), "recovery_pin": words[7], "window": number(words[8]),
+            "period": number(words[9]), "removed": int(words[10]), "removal": number(words[11]),
+            "removal_pin": words[12], "missed": tcl_list(words[13]), "missed_count": int(words[14]),
+        })
+    if rows:
+        print(f"clocks: {'reset':<11}{'clock':<9}{'mode':<6}{'corner':<7}{'reached':>13}{'tied':>6}"
+              f"{'recovery':>10}{'window':>8}{'period':>8}{'removal':>10}")
+    for row in rows:
+        recovery = f"{row['recovery']:.3f}" if row["reached"] else "-"
+        removal = f"{row['removal']:.3f}" if row["removed"] else "not timed"
+        reached = f"{row['reached']} of {row['count']}"
+        print(f"clocks: {row['port']:<11}{row['domain'] or '-':<9}{row['mode']:<6}{row['corner']:<7}"
+              f"{reached:>13}{row['tied']:>6}{recovery:>10}{row['window']:>8.3f}{row['period']:>8.3f}"
+              f"{removal:>10}")
+    # worst pins, recovery at the slow corner and removal at the fast one
+    for row in rows:
+        if row["corner"] != "slow" or not row["reached"]:
+            continue
+        text = f"recovery {row['recovery']:.3f} ns at {row['recovery_pin']} (slow)"
+        for other in rows:
+            if (other["port"], other["mode"], other["corner"]) == (row["port"], row["mode"], "fast") \
+                    and other["removed"]:
+                text += f", removal {other['removal']:.3f} ns at {other['removal_pin']} (fast)"
+        print(f"clocks: {row['port']} {row['mode']}: {text}")
+    if rows:
+        clocks = "propagated" if tree_built else "ideal"
+        print(f"clocks: reached counts the reset pins that the release meets by recovery, from the "
+              f"synchronizer in func and from the port in shift; recovery and removal are the worst "
+              f"slacks in ns ({clocks} clocks); window is the latest capture edge after the release, "
+              f"or the reset ports' max delay in shift")
+        print("clocks: removal is not timed in shift, where the constraints cut hold from the reset ports")
+
+    for row in rows:
+        label = f"{row['port']} {row['mode']} {row['corner']}"
+        domain, count, removed = row["domain"], row["count"], row["removed"]
+        if not domain:
+            failures.append(f"{label}: no domain, since no synchronizer of {row['port']} is clocked")
+            continue
         if count == 0:
-            failures.append(f"reset {mode} {corner}: no clk_dsp flop with a reset pin found")
+            failures.append(f"{label}: no {domain} flop with a reset pin found")
+        if row["missed_count"]:
+            failures.append(f"{label}: {row['missed_count']} of {count} {domain} reset pins are not reached "
+                            f"from {row['source']} ({', '.join(row['missed'])})")
+        if row["reached"] and row["recovery"] < 0:
+            failures.append(f"{label}: recovery misses by {-row['recovery']:.3f} ns at {row['recovery_pin']}")
+        if row["reached"] and row["window"] > row["period"] + 1e-6:
+            failures.append(f"{label}: recovery is checked {row['window']:.3f} ns after the release, more "
+                            f"than one {domain} period of {row['period']:.3f} ns")
+        # Shift mode cuts hold from the reset ports, so no removal is timed there.
+        if row["mode"] == "func" and removed != count:
+            failures.append(f"{label}: removal is timed at {removed} of {count} {domain} reset pins")
+        if row["mode"] == "shift" and removed:
+            failures.append(f"{label}: removal is timed at {removed} of {count} {domain} reset pins, "
+                            f"where the constraints cut it")
+        if removed and row["removal"] < 0:
+            failures.append(f"{label}: removal misses by {-row['removal']:.3f} ns at {row['removal_pin']}")
+    for port in RESETS:
+        if port not in {row["port"] for row in rows}:
+            failures.append(f"{port}: no release was measured")
 
     for failure in failures:
         print(f"clocks: FAIL {failure}")

@@ -43,12 +43,34 @@ def main():
     bypass = os.path.join(work, "reset_bypass.odb")
     openroad(os.path.join(HERE, "reset_bypass.tcl"), os.path.join(work, "reset_bypass.log"),
              FAULT_DB_IN=tree, FAULT_DB_OUT=bypass, FAULT_FLOP="u_clock_reset.idle_ack$_DFF_PN0_")
+    # The clk_adc toggle flop is reset from rst_dsp_n, outside its own domain's synchronizers.
+    adc_bypass = os.path.join(work, "reset_adc_bypass.odb")
+    openroad(os.path.join(HERE, "reset_bypass.tcl"), os.path.join(work, "reset_adc_bypass.log"),
+             FAULT_DB_IN=tree, FAULT_DB_OUT=adc_bypass, FAULT_FLOP="u_clock_reset.adc_toggle$_DFF_PN0_")
+
+    # planted constraints: clk_adc faster than its release path, and two cycles for the clk_ring release
+    with open(os.path.join(faults.ROOT, "constraints", "porthole_rx_func.sdc")) as handle:
+        function_sdc = handle.read()
+    short = os.path.join(work, "short_period.sdc")
+    line = "create_clock -name clk_adc -period 62.5 [get_ports clk_adc]"
+    if line not in function_sdc:
+        raise SystemExit(f"fault: '{line}' not found in the function mode constraints")
+    with open(short, "w") as handle:
+        handle.write(function_sdc.replace(line, line.replace("62.5", "2.0")))
+    multicycle = os.path.join(work, "multicycle.sdc")
+    with open(multicycle, "w") as handle:
+        handle.write(function_sdc + "\nset_multicycle_path -setup 2 -to [get_pins -of_objects "
+                     "[get_cells u_ring.*] -filter \"name == RESET_B\"]\n")
 
     runs = [
         ("notree", True, "no tree yet", [placed], []),
         ("loose", False, "CLOCKS PASS", [tree], LOOSE),
         ("limits", True, "insertion delay", [tree], IMPOSSIBLE),
         ("reset", True, "clk_dsp reset pins are not reached", [bypass], LOOSE),
+        ("reset_adc", True, "clk_adc reset pins are not reached", [adc_bypass], LOOSE),
+        ("period", True, "rst_adc_n func slow: recovery misses", [tree], LOOSE + ["--sdc", f"func={short}"]),
+        ("multicycle", True, "more than one clk_ring period", [tree],
+         LOOSE + ["--sdc", f"func={multicycle}"]),
         ("missing", True, "does not exist", [os.path.join(work, "missing.odb")], []),
     ]
     results = []
