@@ -34,17 +34,25 @@ final: route
 	$(ORFS) final
 
 # Electrical ECO on the routed layout, into a variant of its own
-# (VARIANT_eco), which the flow's report and GDS steps then finish. Its
-# detailed routing does not finish yet (runs/route-4.rst), so make signoff
-# leaves it out.
+# (VARIANT_eco). The stage checks the extracted layout first and, with
+# nothing to repair, says so and writes no database; sign-off then reads the
+# flow's own. Otherwise the flow's report and GDS steps finish the repaired
+# database, and sign-off reads that.
 ECO_VARIANT = $(VARIANT)_eco
+ECO_RESULTS = $(WORK)/results/ihp-sg13g2/porthole_rx/$(ECO_VARIANT)
+ECO_REPORTS = $(WORK)/reports/ihp-sg13g2/porthole_rx/$(ECO_VARIANT)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(ECO_VARIANT)
 eco: final
-	rm -rf $(WORK)/results/ihp-sg13g2/porthole_rx/$(ECO_VARIANT)
-	mkdir -p $(WORK)/results/ihp-sg13g2/porthole_rx/$(ECO_VARIANT)
-	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco PRX_ECO_FROM=$(RESULTS) NUM_CORES=8
-	$(ORFS_ECO) do-6_report do-gds
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS)
+	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco PRX_ECO_FROM=$(RESULTS) NUM_CORES=8 > /dev/null
+	@cat $(ECO_REPORTS)/eco.rpt || { echo "eco: no report"; exit 1; }
+	@if test -f $(ECO_RESULTS)/6_1_fill.odb; then $(ORFS_ECO) do-6_report do-gds; \
+	elif ! grep -qx "nothing to repair" $(ECO_REPORTS)/eco.rpt; then echo "eco: no database written"; exit 1; fi
+
+# The variant that sign-off reads: the ECO's, where it wrote one
+SIGNOFF_VARIANT = $$(test -f $(ECO_RESULTS)/6_final.odb && echo $(ECO_VARIANT) || echo $(VARIANT))
 
 # Checks on the placed design
 # ORFS's run target pipes through tee and loses the exit status, so each check
@@ -125,16 +133,20 @@ check-pin-order:
 check-pin-order-faults:
 	python3 tests/faults/pin_order_faults.py --results $(RESULTS) --work build/checks/faults/pin_order
 
-# Sign-off from a clean checkout: the whole flow to GDS, then the sign-off
-# run and the project's own checks. Every check runs even after a failure,
-# and any failure fails the target.
+# Sign-off from a clean checkout: the whole flow to GDS, the ECO stage, then
+# the sign-off run and the project's own checks. Every check runs even after
+# a failure, and any failure fails the target.
 signoff:
 	$(MAKE) --no-print-directory clean-flow
-	$(MAKE) --no-print-directory final
-	@status=0; \
-	signoff run signoff/porthole_rx.toml || status=1; \
-	for check in check-floorplan check-scan check-xprop check-clocks; do \
-		$(MAKE) --no-print-directory $$check || status=1; \
+	$(MAKE) --no-print-directory eco
+	@status=0; variant=$(SIGNOFF_VARIANT); \
+	echo "sign-off reads variant $$variant"; \
+	signoff run signoff/porthole_rx.toml -D variant=$$variant --record || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	for check in check-scan check-xprop check-clocks check-seeds; do \
+		$(MAKE) --no-print-directory $$check \
+			RESULTS=$(WORK)/results/ihp-sg13g2/porthole_rx/$$variant \
+			REPORTS=$(WORK)/reports/ihp-sg13g2/porthole_rx/$$variant || status=1; \
 	done; \
 	exit $$status
 

@@ -71,6 +71,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -dont_use_dummy_load
 
+# clk_dsp gets a trunk down the middle channel and two taps in each band
+# before the tree, and the tree builder grows a tree from each tap, each
+# clock gate and each other clock's root (flow/clock_trunk.tcl). The taps
+# are balanced after the tree (flow/clock_taps.tcl).
+export PRE_CTS_TCL = flow/clock_trunk.tcl
+
 # The tree is balanced and timing repaired in the step's own hook, after the
 # SDC has been read against the built tree; ORFS unsets SDC_FILE by then.
 export SKIP_CTS_REPAIR_TIMING = 1

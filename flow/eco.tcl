@@ -1,9 +1,9 @@
 # Electrical ECO on the routed layout
-# Reads 6_final.odb of the variant in PRX_ECO_FROM and writes 6_1_fill.odb
-# and its SDC into this variant, for the flow's own report and GDS steps.
-# The router's estimate put some band 1 to band 2 nets well under the slew
-# and capacitance limits, and the extracted layout over them, so the repair
-# runs here on the extracted parasitics.
+# Reads 6_final.odb of the variant in PRX_ECO_FROM and checks slew,
+# capacitance, fanout, setup and hold on the extracted layout. With nothing
+# to repair it says so in eco.rpt and writes no database. Otherwise it
+# repairs, routes the touched nets again and writes 6_1_fill.odb and its SDC
+# into this variant, for the flow's own report and GDS steps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -33,8 +33,25 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $::env(REPORTS_DIR)/eco_before.rpt
-report_worst_slack -max
-report_worst_slack -min
+set findings [dict create \
+  slew [sta::max_slew_violation_count] \
+  capacitance [sta::max_capacitance_violation_count] \
+  fanout [sta::max_fanout_violation_count] \
+  setup [expr {[sta::worst_slack -max -corner slow] < 0}] \
+  hold [expr {[sta::worst_slack -min -corner fast] < 0}]]
+set report [open $::env(REPORTS_DIR)/eco.rpt w]
+puts $report [format "setup WNS %.3f ns (slow), hold WNS %.3f ns (fast)" \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+dict for {name count} $findings {
+  puts $report "$name $count"
+}
+if {[tcl::mathop::+ {*}[dict values $findings]] == 0} {
+  puts $report "nothing to repair"
+  close $report
+  utl::info FLW 955 "ECO: nothing to repair"
+  exit 0
+}
+close $report
 
 # Cells and their masters before the changes
 set masters_before [dict create]
@@ -150,6 +167,19 @@ foreach inst [$block getInsts] {
       odb::dbWire_destroy $wire
       incr rerouted
     }
+  }
+}
+# The incremental router takes up only nets whose connections changed, so
+# each net whose wires went is taken off one pin and put back on it.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms]} {
+    set iterm [lindex $iterms end]
+    $iterm disconnect
+    $iterm connect $net
   }
 }
 utl::info FLW 952 "$rerouted nets routed again"

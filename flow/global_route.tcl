@@ -23,10 +23,12 @@ foreach object [concat [$block getInsts] [$block getNets]] {
   }
 }
 
+# Repair against the extracted layer values
+source [file join [file dirname [info script]] layer_rc.tcl]
+
 # Repair margins
-# The repair after global routing reads the router's estimate. On the routed
-# and extracted layout the long nets from band 1 to band 2 came out up to
-# 31% over it (3.25 ns against the 2.51 ns slew limit, 393 fF against 300),
-# so this repair keeps 30% in hand. Earlier stages keep the flow's default.
-set ::env(SLEW_MARGIN) 30
-set ::env(CAP_MARGIN) 30
+# With the layer values above the estimate follows extraction, so the repair
+# after global routing keeps 15% in hand for the detours that detailed
+# routing adds. Earlier stages keep the flow's default.
+set ::env(SLEW_MARGIN) 15
+set ::env(CAP_MARGIN) 15

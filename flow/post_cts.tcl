@@ -1,21 +1,15 @@
 # After the tree
 
-# clk_dsp root
-# The port's driver, a buf_2 by the SDC, would drive the wire down to the
-# tree's root in the middle of the die and lose 0.4 ns with its slow edge. A
-# strong buffer right under the pin takes that wire over.
 set block [ord::get_db_block]
-set pin_box [[lindex [[$block findBTerm clk_dsp] getBPins] 0] getBBox]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-insert_buffer -net clk_dsp -buffer_cell sg13g2_buf_16 -buffer_name clk_dsp_root \
-  -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu) - 20.0}]]
+::clock_trunk::attach_macros
+::clock_trunk::split_fanout
 
 # Clock gate outputs
-# The tree builder starts a gate's register tree at the registers' centre
-# and its SRAM branch at the macro row, and leaves the gate, a drive-1 cell,
-# to pull both wires: 0.5 to 0.6 ns and a 0.7 ns edge into the next buffer
-# for the large units. A strong buffer beside the gate takes its loads over.
-# Gates whose loads all sit beside them are left alone.
+# A gate is a drive-1 cell. Where the tree builder put the first buffer of
+# a gate's tree 50 um or more away, a strong buffer beside the gate takes
+# that wire over (0.5 to 0.6 ns and a 0.7 ns edge otherwise). The gates
+# stand at their registers' centre, so this is rare.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
     continue
@@ -45,6 +39,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
 clock_balance::run
+source [file join [file dirname [info script]] clock_taps.tcl]
+clock_taps::run
 detailed_placement
 
 # Constraints on the built tree
