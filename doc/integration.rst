@@ -205,6 +205,13 @@ clk_ring, shifted in bit 0 first, and applied by one clk_ring edge with
 3. Only then send the next update with a memory write command. An update
    that arrives while ``dsp_pending`` is 1 sets ``overrun``.
 
+A ring reset (``rst_ring_n``) clears the settings, and the dsp and adc sides
+take the cleared settings without a further ring edge. A flag beside the
+update count marks the reset, so this holds also after a multiple of 256
+updates, when the count comes back to the value that both sides last
+applied. ``dsp_pending`` does not show that copy, so the controller sends the
+settings again after a ring reset before it relies on them.
+
 After a dsp reset the controller loads the coefficients (256 words) and the
 derotator programs (``{rate, doppler}`` at state addresses 32 to 63). The
 sweeps leave both memories at zero, so only non-zero words need a command.

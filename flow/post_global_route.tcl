@@ -35,7 +35,7 @@ set report [open $file a]
 dict for {clock pins} [::clock_arrival::latencies] {
   set values {}
   dict for {pin corners} $pins {
-    if {[dict exists $corners slow] && ![[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    if {[dict exists $corners slow] && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       lappend values [dict get $corners slow]
     }
   }
