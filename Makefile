@@ -138,8 +138,10 @@ check-pin-order-faults:
 # a failure, and any failure fails the target.
 signoff:
 	$(MAKE) --no-print-directory clean-flow
-	$(MAKE) --no-print-directory eco
-	@status=0; variant=$(SIGNOFF_VARIANT); \
+	$(MAKE) --no-print-directory final
+	@status=0; \
+	$(MAKE) --no-print-directory eco || { echo "eco: failed, sign-off reads the flow's database"; status=1; }; \
+	variant=$(SIGNOFF_VARIANT); \
 	echo "sign-off reads variant $$variant"; \
 	signoff run signoff/porthole_rx.toml -D variant=$$variant --record || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \

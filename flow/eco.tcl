@@ -33,10 +33,26 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $::env(REPORTS_DIR)/eco_before.rpt
+# Fanout counts the loads that sign-off counts: antenna diodes do not.
+set over_fanout 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      incr loads
+    }
+  }
+  if {$loads > 8} {
+    incr over_fanout
+  }
+}
 set findings [dict create \
   slew [sta::max_slew_violation_count] \
   capacitance [sta::max_capacitance_violation_count] \
-  fanout [sta::max_fanout_violation_count] \
+  fanout $over_fanout \
   setup [expr {[sta::worst_slack -max -corner slow] < 0}] \
   hold [expr {[sta::worst_slack -min -corner fast] < 0}]]
 set report [open $::env(REPORTS_DIR)/eco.rpt w]
@@ -139,36 +155,6 @@ foreach inst $changed {
     }
   }
 }
-# The router reads its own off-grid jogs at the SRAM pins and the ports back
-# as non-orthogonal wires (DRT-1010) and stops, so every net on an SRAM pin
-# or a port is routed again too.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
-}
 # The incremental router takes up only nets whose connections changed, so
 # each net whose wires went is taken off one pin and put back on it.
 foreach net [$block getNets] {
@@ -185,6 +171,10 @@ foreach net [$block getNets] {
 utl::info FLW 952 "$rerouted nets routed again"
 global_route -end_incremental
 
+# On this design the router stops here with DRT-1010 on its own
+# non-orthogonal wires at the SRAM pin edges and the ports, which it wrote
+# in the flow's detailed routing (route-5), so an ECO that needs routing
+# does not finish yet.
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {

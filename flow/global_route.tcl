@@ -27,8 +27,10 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 source [file join [file dirname [info script]] layer_rc.tcl]
 
 # Repair margins
-# With the layer values above the estimate follows extraction, so the repair
-# after global routing keeps 15% in hand for the detours that detailed
-# routing adds. Earlier stages keep the flow's default.
-set ::env(SLEW_MARGIN) 15
-set ::env(CAP_MARGIN) 15
+# With the layer values above the estimate follows extraction on long nets,
+# but the short nets at SRAM pins came out up to 25% over it (cts-4 and
+# route-5: a macro input at 0.637 ns against 0.595, an output at 66 fF
+# against 64, both missed with 15% in hand). The repair after global
+# routing keeps 30%. Earlier stages keep the flow's default.
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 30

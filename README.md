@@ -63,9 +63,18 @@ constraint, macro, supply and floorplan checks (`make ci-flow`), `signoff run
 --early` on the placed database, and the floorplan check against planted bad
 inputs. It ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds the block from a clean checkout to GDS and runs the
-whole sign-off and the project's own checks (`make check-scan check-xprop
-check-clocks check-floorplan`). It takes hours and is not part of CI.
+`make signoff` rebuilds the block from a clean checkout to GDS, runs the ECO
+stage (`make eco`, which checks the extracted layout and repairs only what
+it finds), then the whole sign-off with `--record` on the database that the
+ECO stage leaves, and the project's own checks: floorplan, pins and layers
+(`make check-floorplan`), scan shift through all eight chains (`make
+check-scan`), the four-state reset run (`make check-xprop`), clock insertion
+and skew per clock and reset release for all four resets in both modes at
+both corners (`make check-clocks`), and the stop_restart run on the routed
+netlist with stimulus seeds 2 and 3 (`make check-seeds`). It takes about two
+hours and is not part of CI. `make views` builds the hand-off views,
+including the pin order file and its check against the interface, and `make
+check-faults` shows the project's own checks failing on planted bad inputs.
 
 ## Tools
 
