@@ -91,15 +91,16 @@ README and in runs/.
      - serious
      - Rows 1 to 3 leave an aligned channel of at least 60 um at the middle of
        the die.
-     - floorplan check; ``make check-clocks`` on route-4: 2.72 ns, still
-       over the limit (see the floorplan's Clock trees)
+     - floorplan check; the trunk of the floorplan's Clock trees runs in
+       it; ``make check-clocks`` on route-6: 2.257 ns and 0.354 ns
+       of skew
    * - R12
      - Macro inputs need up to 1.05 ns of hold at the slow corner, about 1,100
        delay cells that the estimates left out.
      - minor
      - Hold repair with delay cells, counted in the placed cell count, and
-       the SRAMs clocked early by their branch's depth (0.64 ns against the
-       registers' mean at the slow corner on route-4).
+       the SRAMs clocked early by their gate's tree depth (0.55 ns against
+       the registers' mean at the slow corner on route-6, flow report).
      - flow hold repair; sign-off slack check at the fast corner
    * - R13
      - 16-bit I and Q in a bank word left too few bits for the sums.

@@ -9,12 +9,10 @@ clocks, how to program it, and what the supply, power and timing figures
 assume. The behaviour itself is in :doc:`specification` and the ports in
 :doc:`interface`.
 
-Unless another run is named, the figures come from route-4 (flow of commit
-9366ca1, RTL of 3edbd2f) and its whole sign-off run, signoff-2. The block is
-not signed off yet. Its open items (slew and capacitance on eleven nets
-between the logic bands, one clock buffer over its fanout limit, slow edges
-on 14 clock pins, and the clk_dsp insertion delay and skew) are listed in the
-project README.
+Unless another run is named, the figures come from route-6, ``make
+signoff`` on a clean clone of commit 36fea10 (RTL of 6fb0c81), whose
+sign-off run passed. The views are built by ``make views`` from that
+database.
 
 Hand-off views
 --------------
@@ -60,7 +58,7 @@ table's order. ``make views`` fails when the check fails, and ``make
 check-pin-order-faults`` shows the check failing on planted files (two ports
 swapped, two bus bits swapped, a port on the east side, a port missing, an
 unreadable line, no file, no Ports table). The first lines of the file for
-route-4:
+route-6:
 
 .. code-block:: text
 
@@ -90,7 +88,7 @@ is up, before the block is used:
    ring (see Programming).
 
 This is the sequence that the testbench uses in every run, and that the
-gate-level runs of signoff-2 used from all-ones and three random start
+gate-level runs of route-6's sign-off used from all-ones and three random start
 states: the clocks start first, each reset falls about 400 ns later, and the
 four resets are released in a random order within 50 ns. A reset port that
 is held low from power-on, with no falling edge after the clocks start, has
@@ -167,9 +165,9 @@ only while ``idle_ack`` is high, and must restart clk_dsp before it lowers
 
 The testbench's stop_restart run stops each of the four clocks 16 times at
 random phases while a burst stream runs. On the RTL, and on the synthesized
-and the routed netlists of route-4 from four start states each, every
-record matched the reference model with no error (the run record
-Stop-restart results). All these runs use one stimulus seed.
+and the routed netlists of route-6 from four start states each, and on the
+routed netlist with two more stimulus seeds, every record matched the
+reference model with no error (the run record Stop-restart results).
 
 Event stream
 ------------
@@ -215,7 +213,7 @@ settings again after a ring reset before it relies on them.
 After a dsp reset the controller loads the coefficients (256 words) and the
 derotator programs (``{rate, doppler}`` at state addresses 32 to 63). The
 sweeps leave both memories at zero, so only non-zero words need a command.
-The workload run of signoff-2 loads its words this way with clk_ring at
+The workload run of route-6's sign-off loads its words this way with clk_ring at
 10 MHz, and its sample stream started at 4,259 us. The frame index in a
 record wraps after 2^34 frames (9.5 hours), and the controller extends it.
 
@@ -226,7 +224,7 @@ In shift mode ``test_mode`` and ``scan_en`` are high and all four clocks run
 at 25 MHz. ``test_mode`` bypasses the reset synchronizers, so the reset ports
 drive the flip-flops directly, and ``scan_en`` also opens every clock gate.
 Each chain stays inside one clock domain. The lengths below are from the
-flow's scan report of route-4.
+project's scan shift check on route-6.
 
 .. list-table::
    :header-rows: 1
@@ -235,22 +233,26 @@ flow's scan report of route-4.
      - Clock
      - Flops
      - Shift time at 25 MHz
-   * - 0 to 4
+   * - 0
      - clk_dsp
-     - 1,720 each
+     - 1,720
+     - 68.8 us
+   * - 1 to 4
+     - clk_dsp
+     - 1,721 each
      - 68.8 us
    * - 5
      - clk_adc
-     - 795
-     - 31.8 us
+     - 799
+     - 32.0 us
    * - 6
      - clk_sys
      - 93
      - 3.7 us
    * - 7
      - clk_ring
-     - 406
-     - 16.2 us
+     - 407
+     - 16.3 us
 
 Only the shift is constrained and checked (shift SDC and the project's scan
 shift check). Capture cycles have no SDC of their own, and no test patterns
@@ -266,8 +268,8 @@ the macros' supply pins. The block has no shape on TopMetal2, so the chip's
 TopMetal2 straps may cross it anywhere, and the block is fed where they
 cross its TopMetal1 straps.
 
-The static IR-drop check of signoff-2 passed against 3% per rail at the
-workload's power. It fed each net over all of its TopMetal1 pin shapes as
+The static IR-drop check of route-6 passed against 3% per rail at the
+workload's power, with 0.13% (1.56 mV). It fed each net over all of its TopMetal1 pin shapes as
 ideal supplies, which means that every strap is held at the supply over its
 whole length. The chip's TopMetal2 crossings are not modelled. The 3% result
 holds for a chip grid that crosses every TopMetal1 strap often enough that
@@ -328,10 +330,10 @@ An input budget of 3.2 ns, for example, means that ``idle_req`` is valid
 3.2 ns after clk_dsp reaches the block's registers, which is 3.2 ns plus the
 mean arrival after clk_dsp rises at the block's pin. An output budget counts
 back from the next edge at the registers in the same way. The mean arrivals
-of route-4 below convert the budgets to times at the pins. They come from
-the route-4 database with the views' SPEF, the same in both modes.
+of route-6 below convert the budgets to times at the pins. They come from
+route-6's sign-off run, the same in both modes.
 
-.. list-table:: Mean clock arrival at the registers, route-4 (ns)
+.. list-table:: Mean clock arrival at the registers, route-6 (ns)
    :header-rows: 1
 
    * - Clock
@@ -339,31 +341,32 @@ the route-4 database with the views' SPEF, the same in both modes.
      - Typical
      - Fast
    * - clk_dsp
-     - 2.307
-     - 1.503
-     - 1.043
+     - 2.059
+     - 1.326
+     - 0.910
    * - clk_adc
-     - 1.239
-     - 0.782
-     - 0.519
+     - 1.226
+     - 0.780
+     - 0.522
    * - clk_sys
-     - 0.929
-     - 0.576
-     - 0.375
+     - 0.657
+     - 0.410
+     - 0.268
    * - clk_ring
-     - 1.857
-     - 1.168
-     - 0.777
+     - 1.673
+     - 1.052
+     - 0.697
 
 Power
 -----
 
-The workload power of signoff-2 is 92.5 mW, in function mode over the sample
+The workload power of route-6 is 93.7 mW, in function mode over the sample
 stream of the workload run (4,259 to 4,904 us), with extracted parasitics and
 the SDC's drivers and loads. Glitches are not counted. It is taken at the
 typical corner alone, and the macros' part rests on the SRAM's typical
-Liberty, so the figure is an estimate. The split between cells and macros was
-not recorded.
+Liberty, so the figure is an estimate. Of it, the clock trees take 34.3 mW,
+the flip-flops 31.2 mW, the macros 21.9 mW and the other logic 6.3 mW;
+leakage is 0.02 mW.
 
 Corners
 -------
@@ -387,7 +390,8 @@ Corners
 The kit characterises the SRAM's fast corner at -55 C, not at -40 C as the
 cells, and it has no SRAM model at -40 C. Every fast-corner figure therefore
 times the macros on a colder die than the cells. This matters most for hold,
-which has 0.001 ns of slack at the fast corner in signoff-2.
+which has 0.012 ns of slack at the fast corner in route-6, on an SRAM data
+input.
 
 Delivered SDC
 -------------
@@ -403,7 +407,7 @@ constraint as plain SDC. A port delay becomes a number with a
 
 .. code-block:: tcl
 
-   set_input_delay 3.2000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_correlator.u_crossbar.frame_unique_word[20]$_DFFE_PP_/CLK}] [get_ports {idle_req}]
+   set_input_delay 3.2000 -clock [get_clocks {clk_dsp}] -max -add_delay -reference_pin [get_pins {u_correlator.u_crossbar.g_bank[1].u_staging.entries[53]$_DFFE_PP_/CLK}] [get_ports {idle_req}]
 
 The file is put in place only if it names none of the procedures that the
 constraints defined and sources no file. Then ``make views`` reads it back
@@ -411,7 +415,7 @@ into a fresh session with only the delivered netlist, Liberty and SPEF,
 and requires the same clocks, the same ``check_setup`` result, the same
 worst slack from or to every data port at the slow and fast corners, and the
 same file when the session writes its constraints again. On a copy of the
-route-4 database both modes passed (479 lines of timing each, none
+route-6 database both modes passed (479 lines of timing each, none
 different). The read-back was seen to fail on a function SDC that still
 called the procedures and on one with a single port budget changed.
 

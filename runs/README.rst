@@ -113,11 +113,42 @@ its hold equalled function mode's. DRC is the router's count.
      - 0
      - 1,184,595
      - 56.1%
+   * - r5 (:doc:`cts-4`)
+     - global route
+     - 0.179
+     - 0.000
+     - 0.092
+     - 0
+     - not routed
+     - not read
+     - not read
+   * - :doc:`route-5`
+     - GDS, whole sign-off
+     - 0.538
+     - 0.000
+     - 0.010
+     - 0
+     - 0
+     - 1,176,624
+     - 55.9%
+   * - :doc:`route-6` (:doc:`release-1.0`)
+     - GDS, ECO check, whole sign-off
+     - 0.553
+     - 0.000
+     - 0.012
+     - 0
+     - 0
+     - 1,178,338
+     - 55.9%
 
 Cell area counts every standard cell, and utilization adds the 623,167 um2 of
 macros over the 3,220,567 um2 core. place-1 and place-2 ran on the RTL while
 it was landing, place-3 on the RTL of commit f694f50, and the later runs on
-that of commit 3edbd2f, at which the RTL is frozen (:doc:`rtl-freeze`).
-``placed_base.png`` is the picture of place-3 and ``routed_base.png`` that
-of route-4, with the clock nets' wiring. The stop-restart results are in
+that of commit 3edbd2f, at which the RTL is frozen (:doc:`rtl-freeze`), up
+to route-4, and from cts-4 on that of commit 6fb0c81, the one change after
+the freeze.
+From route-5 on, slack is sign-off's on the extracted layout, and r5 gives
+the flow's own figures at global route. ``placed_base.png`` is the picture of
+place-3 and ``routed_base.png`` that of route-6, with the clock nets'
+wiring. The stop-restart results are in
 :doc:`stop-restart`.

@@ -13,9 +13,10 @@ configuration; the three constant metric bits (``evt_tdata[23:21]``) are the
 specified width of S in a 24-bit field.
 
 Change after the freeze
-----------------------
+-----------------------
 
-commit: (set at landing)
+The one change after the freeze is commit 6fb0c81, and cts-4, route-5 and
+route-6 were built from it.
 
 A review of the frozen RTL found that the ring's update count wraps at 256.
 A ``rst_ring_n`` after exactly a multiple of 256 updates therefore takes the

@@ -3,16 +3,16 @@ porthole_rx,bench_cycles,690796
 porthole_rx,bench_frame_cycles,263
 porthole_rx,bench_stream_end_ns,4.90384e+06
 porthole_rx,bench_stream_start_ns,4.25936e+06
-porthole_rx,cell_area_um2,1.18479e+06
+porthole_rx,cell_area_um2,1.17834e+06
 porthole_rx,core_area_um2,3.22057e+06
 porthole_rx,die_area_um2,3.30119e+06
-porthole_rx,excepted_endpoints,4432
+porthole_rx,excepted_endpoints,4454
 porthole_rx,exceptions,40
-porthole_rx,hold_slack_ns,0.000911
+porthole_rx,hold_slack_ns,0.012292
 porthole_rx,max_delays_ns,7
 porthole_rx,period_ns,7.143
-porthole_rx,power_mw,92.4796
-porthole_rx,setup_slack_ns,0.277545
-porthole_rx,synth_cells,105908
-porthole_rx,timed_endpoints,44286
-porthole_rx,wire_length_um,3.15756e+06
+porthole_rx,power_mw,93.6538
+porthole_rx,setup_slack_ns,0.55255
+porthole_rx,synth_cells,105915
+porthole_rx,timed_endpoints,44358
+porthole_rx,wire_length_um,3.12541e+06

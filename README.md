@@ -15,44 +15,57 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports
 and ring registers are in [doc/interface.rst](doc/interface.rst), and the
 review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
-## Status
+## Status: Release 1.0
 
-The block is **not signed off**. The RTL is frozen at commit 3edbd2f
-(runs/rtl-freeze.rst). route-4, the flow of commit 9366ca1 run from a clean
-build folder, is routed to GDS at full size (LANES = 4, 57,567 placed and
-61,898 routed cells, nine macros), and its whole sign-off run is recorded in
-runs/signoff-2.rst and runs/signoff.csv: 27 checks pass, clocks and electrical are open, and the record check failed only on a pending row that the run made obsolete (removed since). The figures below
-come from that run unless another run is named; runs/ has the records.
+Release 1.0 is commit 36fea10 (RTL of commit 6fb0c81). `make signoff` on a
+clean clone of it with an empty build folder (route-6) built the block to
+GDS, its ECO stage found nothing to repair, and the whole sign-off run gave
+**SIGNOFF PASS** (28 checks passed; lock, frozen, rebuilt, levels, faults and record not applicable). The project's own checks passed: floorplan, scan shift through all eight chains, four-state reset, clock insertion and skew, reset release for all four resets, and stop_restart with seeds 2 and 3. `signoff run
+--release` on the same database is recorded in runs/release-1.0.rst with its
+verdict. The figures below come from route-6 (runs/route-6.rst,
+runs/signoff.csv) unless another source is named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_dsp period, slow corner with OCV | 7.143 ns, setup and hold slack >= 0 | met in both modes (flow report: setup +0.278 ns at slow, hold +0.001 ns at fast) | route-4, sign-off slack check |
+| clk_dsp period, slow corner with OCV | 7.143 ns, setup and hold slack >= 0 | setup +0.553 ns (slow), hold +0.012 ns (fast), function mode; shift +2.843 and +0.012 ns | sign-off slack check |
 | Frame cycles (most cycles of any stage per frame) | at most 270 | 263 | bench workload run |
-| Floorplan | 1.6:1 at 52% | 2,298.24 x 1,436.40 um die, 1.600:1; 51.8% placed, 56.1% routed | route-4, check_floorplan |
-| Pins | north edge, neighbours' order | all 122 on the north edge in order | check_floorplan |
-| Layers | signals Metal2 to Metal5, grid on TopMetal1 | met; routing, antenna, grid, DRC, LVS and placement checks pass | route-4 sign-off |
-| Clock insertion delay | at most 2.7 ns | clk_dsp 2.720 ns (open); clk_adc 1.31, clk_sys 0.99, clk_ring 2.00 | route-4, make check-clocks |
-| Clock skew | 0.6 ns clk_dsp, 0.8 ns others | clk_dsp 0.724 ns (open); others 0.10 to 0.20 | route-4, make check-clocks |
-| Clock edges | 150 ps at every clock pin (typical corner) | 14 of 9,894 pins over, worst 527 ps (open) | route-4 sign-off clocks check |
-| Slew, capacitance, fanout | Liberty's limits | 20 pins over slew (worst 3.48 ns against 2.51), 19 over 300 fF, one clock buffer with 16 loads (open) | route-4 sign-off electrical check |
-| Resets | recovery and removal met, release in one cycle | met in both modes at both corners; clk_dsp release reaches all 789 reset pins with 2.89 ns recovery slack | sign-off slack check, make check-clocks |
-| I/O budgets | per the locked limits | sdc, constrained and exceptions checks pass | route-4 sign-off |
-| Static IR drop | 3% per rail | passes, fed over the TopMetal1 pin shapes | route-4 sign-off ir check |
-| Stop-restart | zero errors, RTL and routed netlist | zero errors, 16 stops per clock, on RTL and on the routed netlist from four starts (runs/stop-restart.rst) | bench stop_restart, sign-off gatesim |
+| Floorplan | 1.6:1 at 52% | 2,298.24 x 1,436.40 um die (3,301,192 um2, goal at most 3,310,000), 1.600:1; 51.8% placed, 55.9% routed | check_floorplan, sign-off goals |
+| Pins | north edge, neighbours' order | all 122 on the north edge in order, Metal4 | check_floorplan, pin order file check |
+| Layers | signals Metal2 to Metal5, grid on TopMetal1 | met; routing, antenna, grid, DRC (0) and LVS pass | sign-off |
+| Clock insertion delay | at most 2.7 ns | clk_dsp 2.257 ns; clk_adc 1.306, clk_sys 0.677, clk_ring 1.905 (slow corner, both modes) | make check-clocks |
+| Clock skew | 0.6 ns clk_dsp, 0.8 ns others | clk_dsp 0.354 ns; clk_adc 0.202, clk_sys 0.025, clk_ring 0.395 | make check-clocks |
+| Clock edges | 150 ps at every clock pin (typical corner) | worst 134.9 ps | sign-off clocks check |
+| Slew, capacitance, fanout | Liberty's limits | no pin over | sign-off electrical check |
+| Resets | recovery and removal met, release in one cycle | met in both modes at both corners; each release reaches its whole domain (793, 188, 21 and 405 reset pins) within one period, worst recovery slack 2.707 ns (rst_dsp_n) | sign-off slack check, make check-clocks |
+| I/O budgets | per the locked limits | sdc, constrained and exceptions checks pass; port skew 0.169 ns | sign-off |
+| Static IR drop | 3% per rail | 0.13% (1.56 mV), fed over the TopMetal1 pin shapes | sign-off ir check |
+| Power | workload figure | 93.7 mW at the typical corner over the workload run | sign-off power check |
+| Stop-restart | zero errors, RTL and routed netlist | zero errors, 16 stops per clock, RTL and routed netlist, stimulus seeds 1 to 3 (runs/stop-restart.rst) | bench, gatesim, make check-seeds |
 | Coverage | 90% lines and branches | 99.5% lines, 98.5% branches | sign-off coverage check |
-| Mutants | 85% of 30, 70% of 20 | 90% and 85%; six survivors listed in tb/README.rst | sign-off mutants check |
+| Mutants | 85% of 30, 70% of 20 | 90% and 85%; six survivors analysed in tb/README.rst | sign-off mutants check |
 
 Closed: the specification and review table, the reference model, the full
-RTL (frozen), the testbench (12 runs, all passing), constraints for both
-modes, the flow from synthesis to GDS with the designed floorplan, grid, scan
-and clock trees, the crossing schemes of every clock-domain crossing, the
-project's own scan, four-state and clock checks, and CI. Open, each with its
-figure in signoff/pending: eleven band 1 to band 2 nets over the slew and
-capacitance limits and one clock buffer over the fanout limit (the ECO stage
-that repairs them, `make eco`, does not finish its routing yet), 14 clock
-pins with slow edges where a tree branch crosses the macro rows, and the
-clk_dsp insertion delay and skew (runs/cts-3.rst). The hand-off views
-(`make views`) were built from route-4: GDS, LEF abstract, netlist, SPEF and Liberty for the slow, typical and fast corners (each Liberty in a session of its own), and the SDC of both modes.
+RTL (frozen at 3edbd2f, with one change after freeze for the ring reset
+after a multiple of 256 updates, runs/rtl-freeze.rst), the testbench (12
+runs), constraints for both modes, the flow from synthesis to GDS with the
+designed floorplan, grid, scan and clock trees (a clk_dsp trunk down the
+middle channel with band taps, runs/cts-4.rst), the ECO stage, the crossing
+schemes of every clock-domain crossing, the project's own checks, the
+hand-off views with the pin order file and the integration notes, and CI.
+
+Open, none of them a sign-off item (signoff/pending is empty):
+
+- A routing ECO does not finish on this design. The ECO stage checks the
+  extracted layout and found nothing to repair in route-6, but where it has
+  to route (route-5), the router stops on its own non-orthogonal wires at
+  the SRAM pin edges (DRT-1010), and removing those nets' wires too left
+  over 400,000 violations (runs/route-5.rst).
+- Hold at the fast corner has 12 ps to spare, on an SRAM data input.
+- Two surviving mutants have no test that the specification backs, and the
+  bench does not fail by itself when the stop-restart stops take more than
+  50,000 clk_dsp cycles (tb/README.rst, runs/stop-restart.rst).
+- The SRAM read registers are not held at the macro pins; the repair at
+  global route buffers the nets that run long instead.
 
 ## Test command
 
