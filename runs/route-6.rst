@@ -71,7 +71,6 @@ Sign-off
    PASS  lvs          13 of 13 items passed, 1060 s
    PASS  gatesim      24 of 24 items passed, 1161 s
    PASS  drc          3 of 3 items passed, 3162 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    SIGNOFF PASS porthole_rx: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 Every check passed. The lock check has nothing to compare in a clone that

@@ -49,7 +49,8 @@ RTL (frozen at 3edbd2f, with one change after freeze for the ring reset
 after a multiple of 256 updates, runs/rtl-freeze.rst), the testbench (12
 runs), constraints for both modes, the flow from synthesis to GDS with the
 designed floorplan, grid, scan and clock trees (a clk_dsp trunk down the
-middle channel with band taps, runs/cts-4.rst), the ECO stage, the crossing
+middle channel with band taps, runs/cts-4.rst), the ECO stage's check of
+the extracted layout, the crossing
 schemes of every clock-domain crossing, the project's own checks, the
 hand-off views with the pin order file and the integration notes, and CI.
 
@@ -64,8 +65,10 @@ Open, none of them a sign-off item (signoff/pending is empty):
 - Two surviving mutants have no test that the specification backs, and the
   bench does not fail by itself when the stop-restart stops take more than
   50,000 clk_dsp cycles (tb/README.rst, runs/stop-restart.rst).
-- The SRAM read registers are not held at the macro pins; the repair at
-  global route buffers the nets that run long instead.
+- The SRAM read registers are not held at the macro pins, as the plan has
+  them; in route-5 one sat 265 um from its pin and its net went over the
+  macro output's capacitance limit (runs/route-5.rst). route-6 meets the
+  limit with a wider repair margin, not by placement.
 
 ## Test command
 
