@@ -21,8 +21,8 @@ Release 1.0 is commit 36fea10 (RTL of commit 6fb0c81). `make signoff` on a
 clean clone of it with an empty build folder (route-6) built the block to
 GDS, its ECO stage found nothing to repair, and the whole sign-off run gave
 **SIGNOFF PASS** (28 checks passed; lock, frozen, rebuilt, levels, faults and record not applicable). The project's own checks passed: floorplan, scan shift through all eight chains, four-state reset, clock insertion and skew, reset release for all four resets, and stop_restart with seeds 2 and 3. `signoff run
---release` on the same database is recorded in runs/release-1.0.rst with its
-verdict. The figures below come from route-6 (runs/route-6.rst,
+--release` on the same database then gave **SIGNOFF PASS** as well
+(runs/release-1.0.rst). The figures below come from route-6 (runs/route-6.rst,
 runs/signoff.csv) unless another source is named.
 
 | Target | Limit | Measured | Source |
