@@ -492,6 +492,33 @@ Unit boundaries
 The number of correlator lanes is the top-level parameter ``LANES`` (2 or 4,
 built with 4).
 
+Two lanes do not fit the frame schedule. We built the testbench from the
+release 1.0 sources twice, once as released and once with the default of
+``LANES`` set to 2, and ran the workload run on each with stimulus seed 1 at
+the nominal clk_dsp period. The table gives the ``frame_cycles`` figure that
+each run printed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - ``frame_cycles``
+     - Limit
+     - Workload run
+   * - 4
+     - 263
+     - 270
+     - pass
+   * - 2
+     - 272
+     - 270
+     - fail
+
+With two lanes the other eleven runs also fail, each on the ``frame_cycles``
+check alone, with figures from 271 to 278 (the most in the backpressure run).
+A further build with the testbench's limit raised to 300 passed all twelve
+runs, so the records are still right and only the schedule is missed.
+
 Departures from the architecture plan
 -------------------------------------
 
