@@ -9,7 +9,7 @@ REPORTS = $(WORK)/reports/ihp-sg13g2/porthole_rx/$(VARIANT)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT)
 
-.PHONY: synth floorplan place cts route final eco views signoff check-place report-place \
+.PHONY: synth floorplan place cts route final eco check-eco-faults views signoff check-place report-place \
 	report-cts report-route picture picture-routed check-floorplan check-floorplan-fault \
 	ci-flow clean-flow
 
@@ -33,26 +33,68 @@ route: cts
 final: route
 	$(ORFS) final
 
-# Electrical ECO on the routed layout, into a variant of its own
-# (VARIANT_eco). The stage checks the extracted layout first and, with
-# nothing to repair, says so and writes no database; sign-off then reads the
-# flow's own. Otherwise the flow's report and GDS steps finish the repaired
-# database, and sign-off reads that.
+# Hold ECO on the routed layout, into a variant of its own (VARIANT_eco)
+# Every SRAM input is timed in both modes on the extracted layout, each one
+# under ECO_HOLD_NS of hold slack at the fast corner gets a delay cell beside
+# its pin (flow/eco.tcl), and the flow's report and GDS steps finish the
+# database. The inputs are timed again, and where the rerouting has taken
+# an input under ECO_HOLD_NS, a second round repairs it on the first one's
+# database. The result is held to 30 ps of hold and to setup
+# (scripts/check_eco.py). ECO_HOLD_NS keeps twice that bar in hand.
 ECO_VARIANT = $(VARIANT)_eco
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/porthole_rx/$(ECO_VARIANT)
 ECO_REPORTS = $(WORK)/reports/ihp-sg13g2/porthole_rx/$(ECO_VARIANT)
+ECO_HOLD_NS = 0.060
+ECO_DELAY_CELL = sg13g2_dlygate4sd1_1
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(ECO_VARIANT)
+.PHONY: eco-slack eco-round check-eco
 eco: final
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
-	mkdir -p $(ECO_RESULTS)
-	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco PRX_ECO_FROM=$(RESULTS) NUM_CORES=8 > /dev/null
-	@cat $(ECO_REPORTS)/eco.rpt || { echo "eco: no report"; exit 1; }
-	@if test -f $(ECO_RESULTS)/6_1_fill.odb; then $(ORFS_ECO) do-6_report do-gds; \
-	elif ! grep -qx "nothing to repair" $(ECO_REPORTS)/eco.rpt; then echo "eco: no database written"; exit 1; fi
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	$(MAKE) --no-print-directory eco-slack ECO_DB=$(RESULTS)/6_final.odb ECO_TAG=before
+	$(MAKE) --no-print-directory eco-round ECO_ROUND=1 ECO_FROM=$(RESULTS)/6_final.odb ECO_TABLES=before
+	@if awk -v bar=$(ECO_HOLD_NS) '$$2 < bar' $(ECO_REPORTS)/sram_after_*.tsv | grep -q .; then \
+		cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_round_1.odb; \
+		for mode in func shift; do \
+			mv $(ECO_REPORTS)/sram_after_$$mode.tsv $(ECO_REPORTS)/sram_round_1_$$mode.tsv; \
+		done; \
+		$(MAKE) --no-print-directory eco-round ECO_ROUND=2 ECO_FROM=$(ECO_RESULTS)/eco_round_1.odb \
+			ECO_TABLES=round_1 || exit 1; \
+	fi
+	$(MAKE) --no-print-directory check-eco
 
-# The variant that sign-off reads: the ECO's, where it wrote one
-SIGNOFF_VARIANT = $$(test -f $(ECO_RESULTS)/6_final.odb && echo $(ECO_VARIANT) || echo $(VARIANT))
+# One round: repair, finish the database and time the SRAM inputs again
+eco-round:
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb
+	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco_$(ECO_ROUND) PRX_ECO_FROM=$(ECO_FROM) \
+		PRX_ECO_TABLES="$(ECO_REPORTS)/sram_$(ECO_TABLES)_func.tsv $(ECO_REPORTS)/sram_$(ECO_TABLES)_shift.tsv" \
+		PRX_ECO_ROUND=$(ECO_ROUND) PRX_ECO_HOLD_NS=$(ECO_HOLD_NS) PRX_ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
+		NUM_CORES=8 > /dev/null
+	@cat $(ECO_REPORTS)/eco_$(ECO_ROUND).rpt || { echo "eco: no report of round $(ECO_ROUND)"; exit 1; }
+	@test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "eco: round $(ECO_ROUND) wrote no database"; exit 1; }
+	$(ORFS_ECO) do-6_report do-gds
+	@test -f $(ECO_RESULTS)/6_final.odb || { echo "eco: the report step wrote no 6_final.odb"; exit 1; }
+	$(MAKE) --no-print-directory eco-slack ECO_DB=$(ECO_RESULTS)/6_final.odb ECO_TAG=after
+
+# SRAM input slack of one database in both modes, side by side
+eco-slack:
+	@rm -f $(ECO_REPORTS)/sram_$(ECO_TAG)_func.tsv $(ECO_REPORTS)/sram_$(ECO_TAG)_shift.tsv
+	@for mode in func shift; do \
+		$(ORFS_ECO) run RUN_SCRIPT=flow/eco_slack.tcl RUN_LOG_NAME_STEM=eco_slack_$(ECO_TAG)_$$mode \
+			PRX_ECO_DB=$(ECO_DB) PRX_MODE=$$mode PRX_ECO_TABLE=$(ECO_REPORTS)/sram_$(ECO_TAG)_$$mode.tsv \
+			> /dev/null & \
+	done; wait
+	@for mode in func shift; do \
+		test -s $(ECO_REPORTS)/sram_$(ECO_TAG)_$$mode.tsv || \
+			{ echo "eco: no SRAM input table for $(ECO_TAG) in $$mode mode"; exit 1; }; \
+	done
+
+check-eco:
+	python3 scripts/check_eco.py --tables $(ECO_REPORTS)
+
+check-eco-faults:
+	python3 tests/faults/eco_faults.py --tables $(ECO_REPORTS) --work build/checks/faults/eco
 
 # Checks on the placed design
 # ORFS's run target pipes through tee and loses the exit status, so each check
@@ -133,22 +175,21 @@ check-pin-order:
 check-pin-order-faults:
 	python3 tests/faults/pin_order_faults.py --results $(RESULTS) --work build/checks/faults/pin_order
 
-# Sign-off from a clean checkout: the whole flow to GDS, the ECO stage, then
-# the sign-off run and the project's own checks. Every check runs even after
-# a failure, and any failure fails the target.
+# Sign-off from a clean checkout: the whole flow to GDS, the hold ECO, then
+# the ECO's sign-off run, which also compares its database with the flow's,
+# and the project's own checks on the ECO's database. Every check runs even
+# after a failure, and any failure fails the target.
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory final
 	@status=0; \
-	$(MAKE) --no-print-directory eco || { echo "eco: failed, sign-off reads the flow's database"; status=1; }; \
-	variant=$(SIGNOFF_VARIANT); \
-	echo "sign-off reads variant $$variant"; \
-	signoff run signoff/porthole_rx.toml -D variant=$$variant --record || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	signoff run signoff/porthole_rx_eco.toml -D variant=$(ECO_VARIANT) --record || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	for check in check-scan check-xprop check-clocks check-seeds; do \
-		$(MAKE) --no-print-directory $$check \
-			RESULTS=$(WORK)/results/ihp-sg13g2/porthole_rx/$$variant \
-			REPORTS=$(WORK)/reports/ihp-sg13g2/porthole_rx/$$variant || status=1; \
+	$(MAKE) --no-print-directory check-scan RESULTS=$(ECO_RESULTS) || status=1; \
+	$(MAKE) --no-print-directory check-xprop || status=1; \
+	for check in check-clocks check-seeds; do \
+		$(MAKE) --no-print-directory $$check RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) || status=1; \
 	done; \
 	exit $$status
 

@@ -1,187 +1,295 @@
-# Electrical ECO on the routed layout
-# Reads 6_final.odb of the variant in PRX_ECO_FROM and checks slew,
-# capacitance, fanout, setup and hold on the extracted layout. With nothing
-# to repair it says so in eco.rpt and writes no database. Otherwise it
-# repairs, routes the touched nets again and writes 6_1_fill.odb and its SDC
-# into this variant, for the flow's own report and GDS steps.
+# Hold ECO at the SRAM inputs on the routed layout
+# Reads the routed database PRX_ECO_FROM and the SRAM input slack
+# tables of both modes (flow/eco_slack.tcl). Each SRAM input with less hold
+# slack than PRX_ECO_HOLD_NS at the fast corner gets a delay cell beside its
+# pin. No start cell moves, and only the nets whose pins changed are routed
+# again. Writes 6_1_fill.odb and its SDC into this variant, for the flow's
+# own report and GDS steps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(PRX_ECO_FROM)/6_final.odb
+read_db $::env(PRX_ECO_FROM)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
 read_sdc $::env(PRX_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Extracted parasitics
-# The slow and fast corners take the nominal extraction with 12% more and
-# less capacitance, as in the stage reports.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/eco_nominal.spef
-write_spef $spef
-set text [read [set channel [open $spef]]]
-close $channel
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set channel [open $::env(RESULTS_DIR)/eco_$corner.spef w]
-  puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
-  close $channel
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
-}
-
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > $::env(REPORTS_DIR)/eco_before.rpt
-# Fanout counts the loads that sign-off counts: antenna diodes do not.
-set over_fanout 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-      incr loads
+# Pins to repair
+# A second round starts from the first one's database and tables.
+set round $::env(PRX_ECO_ROUND)
+# The worse of the two modes counts.
+set target $::env(PRX_ECO_HOLD_NS)
+set worst [dict create]
+foreach table $::env(PRX_ECO_TABLES) {
+  set channel [open $table]
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign $line pin hold setup
+    if {![dict exists $worst $pin] || $hold < [dict get $worst $pin]} {
+      dict set worst $pin $hold
     }
   }
-  if {$loads > 8} {
-    incr over_fanout
+  close $channel
+}
+set repairs {}
+dict for {pin hold} $worst {
+  if {$hold < $target} {
+    lappend repairs $pin
   }
 }
-set findings [dict create \
-  slew [sta::max_slew_violation_count] \
-  capacitance [sta::max_capacitance_violation_count] \
-  fanout $over_fanout \
-  setup [expr {[sta::worst_slack -max -corner slow] < 0}] \
-  hold [expr {[sta::worst_slack -min -corner fast] < 0}]]
-set report [open $::env(REPORTS_DIR)/eco.rpt w]
-puts $report [format "setup WNS %.3f ns (slow), hold WNS %.3f ns (fast)" \
-  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
-dict for {name count} $findings {
-  puts $report "$name $count"
-}
-if {[tcl::mathop::+ {*}[dict values $findings]] == 0} {
+utl::info FLW 961 "[dict size $worst] SRAM inputs read, [llength $repairs] below $target ns of hold slack"
+
+set report [open $::env(REPORTS_DIR)/eco_$round.rpt w]
+puts $report "round $round: SRAM inputs: [dict size $worst], below $target ns: [llength $repairs]"
+if {[llength $repairs] == 0} {
   puts $report "nothing to repair"
   close $report
-  utl::info FLW 955 "ECO: nothing to repair"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   exit 0
 }
-close $report
 
-# Cells and their masters before the changes
-set masters_before [dict create]
+# Fill comes out so that the delay cells find free sites, and every fill
+# cell that they do not cover goes back in its old place under its old name.
+set fillers {}
 foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+  }
 }
-
-# Repair
-# Fill comes out so that the new buffers have room, and goes back at the end.
 remove_fillers
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 source [file join [file dirname [info script]] global_route.tcl]
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
 
-# Clock nets over the fanout limit
-# Cutting a delay chain hands the chain's loads to the buffer above it, which
-# can leave a tree buffer with more than 8 loads. All loads past the
-# seventh get a buffer of their own at their centre.
+# Delay cells
+# One delay cell per net, 4 um out from the macro's edge, takes every SRAM
+# input on that net, so that the driver's lighter load does not speed up an
+# SRAM input left on it (a trial that moved one of two inputs took 51 ps
+# from the other). The driver's other loads keep their wiring.
+set delay_cell $::env(PRX_ECO_DELAY_CELL)
+set start_insts [dict create]
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  set output [$inst findITerm X]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+  dict set start_insts [$inst getName] [[$inst getMaster] getName]
+}
+set sram_pins [dict create]
+set sta_pins [dict create]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*" *] -filter "direction == input"] {
+  dict set sram_pins [get_full_name $pin] $pin
+  set iterm [sta::sta_to_db_pin $pin]
+  dict set sta_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $pin
+}
+set groups [dict create]
+foreach name $repairs {
+  set net [[sta::sta_to_db_pin [dict get $sram_pins $name]] getNet]
+  if {[dict exists $groups [$net getName]]} {
     continue
   }
   set loads {}
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] <= 8} {
-    continue
-  }
-  set moved [lrange $loads 7 end]
-  set x 0
-  set y 0
-  set pins {}
-  foreach iterm $moved {
-    lassign [[$iterm getInst] getLocation] load_x load_y
-    set x [expr {$x + $load_x}]
-    set y [expr {$y + $load_y}]
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
-    -location [list [expr {$x / double([llength $moved]) / $dbu}] [expr {$y / double([llength $moved]) / $dbu}]] \
-    -buffer_name eco_clock_split -net_name eco_clock_split
+  dict set groups [$net getName] $loads
 }
-
-# Only new and resized cells move in legalization.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
+set index 0
+set moved 0
+dict for {net_name loads} $groups {
+  set x 0.0
+  set pins {}
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend pins [dict get $sta_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set x [expr {$x / [llength $loads]}]
+  set macro [[[lindex $loads 0] getInst] getBBox]
+  set box [[lindex $loads 0] getBBox]
+  if {[$box yMin] > ([$macro yMin] + [$macro yMax]) / 2} {
+    set y [expr {[$macro yMax] / double($dbu) + 4.0}]
   } else {
-    lappend changed $inst
+    set y [expr {[$macro yMin] / double($dbu) - 4.0}]
+  }
+  insert_buffer -buffer_cell $delay_cell -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_hold_${round}_$index -net_name eco_hold_net_${round}_$index
+  incr moved [llength $pins]
+  incr index
+}
+utl::info FLW 963 "$index delay cells take $moved SRAM inputs"
+
+# Legalize the new cells only
+# Start cells stay locked until routing is done, so that antenna diodes too
+# go into free sites.
+foreach inst [$block getInsts] {
+  if {[dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_insts [$inst getName]]} {
+    lappend added $inst
+  }
+}
+
+# Nets to route again: each SRAM pin's old net and each new net
+set rerouted {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $rerouted} {
+      lappend rerouted [$net getName]
+    }
+  }
+}
+foreach name $rerouted {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+# Clock tree rules
+# The tree's rules double the spacing on every layer. Read back from the
+# database, the router counts each clock via that lands on a cell pin
+# 0.18 um from a rail as a Metal1 violation (259 on route-6) that it cannot
+# repair, and on the routing layers it rips up and reroutes clock nets to
+# give the new wires double spacing, which moves clock arrivals (30 clock
+# nets and 51 ps of hold at one SRAM input in a trial). The rules' spacing
+# is therefore the layers' own while the changed nets are routed, and goes
+# back after, so every clock wire keeps its place.
+set rule_spacing {}
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} {
+      lappend rule_spacing $layer_rule [$layer_rule getSpacing]
+      $layer_rule setSpacing [$layer getSpacing]
+    }
+  }
+}
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+
+# Antennas on the new wires
+set rounds 0
+while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log] > 0 && $rounds < 3} {
+  repair_antennas -ratio_margin 30
+  detailed_placement
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+  incr rounds
+}
+if {![design_is_routed]} {
+  error "ECO left unrouted nets"
+}
+foreach {layer_rule spacing} $rule_spacing {
+  $layer_rule setSpacing $spacing
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
-utl::info FLW 951 "[llength $changed] cells added or resized"
 
-# Wires of every net on a changed cell are routed again.
-set rerouted 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
+# Fill back in place
+# Every fill cell that no new cell covers goes back under its old name, and
+# the sites that the new cells leave free in the covered ones are filled
+# again. The flow's filler placement would not see the restored cells.
+set added {}
+set covered {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_insts [$inst getName]]} {
+    lappend added $inst
+    lappend covered [$inst getBBox]
   }
 }
-# The incremental router takes up only nets whose connections changed, so
-# each net whose wires went is taken off one pin and put back on it.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+set refilled 0
+set displaced {}
+foreach filler $fillers {
+  lassign $filler name master_name x y orient status
+  set master [[ord::get_db] findMaster $master_name]
+  set x_max [expr {$x + [$master getWidth]}]
+  set y_max [expr {$y + [$master getHeight]}]
+  set free 1
+  foreach box $covered {
+    if {$x < [$box xMax] && $x_max > [$box xMin] && $y < [$box yMax] && $y_max > [$box yMin]} {
+      set free 0
+      break
+    }
+  }
+  if {!$free} {
+    lappend displaced [list $name $x $y $x_max $y_max $orient $status]
     continue
   }
-  set iterms [$net getITerms]
-  if {[llength $iterms]} {
-    set iterm [lindex $iterms end]
-    $iterm disconnect
-    $iterm connect $net
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  incr refilled
+}
+
+set fill_masters [lsort -command {apply {{a b} {expr {[$b getWidth] - [$a getWidth]}}}} \
+  [lmap name $::env(FILL_CELLS) {[ord::get_db] findMaster $name}]]
+set gap_fill 0
+foreach gap $displaced {
+  lassign $gap name x y x_max y_max orient status
+  set intervals [list [list $x $x_max]]
+  foreach box $covered {
+    if {[$box yMin] >= $y_max || [$box yMax] <= $y} {
+      continue
+    }
+    set remaining {}
+    foreach interval $intervals {
+      lassign $interval left right
+      if {[$box xMax] <= $left || [$box xMin] >= $right} {
+        lappend remaining $interval
+        continue
+      }
+      if {[$box xMin] > $left} {
+        lappend remaining [list $left [$box xMin]]
+      }
+      if {[$box xMax] < $right} {
+        lappend remaining [list [$box xMax] $right]
+      }
+    }
+    set intervals $remaining
+  }
+  foreach interval $intervals {
+    lassign $interval left right
+    while {$left < $right} {
+      foreach master $fill_masters {
+        if {[$master getWidth] <= $right - $left} {
+          break
+        }
+      }
+      set inst [odb::dbInst_create $block $master eco_fill_${round}_$gap_fill]
+      $inst setOrient $orient
+      $inst setLocation $left $y
+      $inst setPlacementStatus $status
+      set left [expr {$left + [$master getWidth]}]
+      incr gap_fill
+    }
   }
 }
-utl::info FLW 952 "$rerouted nets routed again"
-global_route -end_incremental
+utl::info FLW 962 "[llength $added] cells added, $refilled fill cells back in place,\
+  [llength $displaced] covered, $gap_fill new fill cells in their free sites"
+check_placement -verbose
 
-# On this design the router stops here with DRT-1010 on its own
-# non-orthogonal wires at the SRAM pin edges and the ports, which it wrote
-# in the flow's detailed routing (route-5), so an ECO that needs routing
-# does not finish yet.
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  error "ECO left unrouted nets"
-}
-
-filler_placement $::env(FILL_CELLS)
 global_connect
+puts $report "cells added: [llength $added], $index $delay_cell for $moved SRAM inputs and [expr {[llength $added] - $index}] antenna diodes"
+puts $report "fill cells covered: [llength $displaced], new fill cells: $gap_fill"
+puts $report "nets routed again: [llength $rerouted]"
+puts $report "antenna rounds: $rounds"
+foreach name $repairs {
+  puts $report "repaired $name [dict get $worst $name]"
+}
+close $report
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

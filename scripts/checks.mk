@@ -35,7 +35,7 @@ check-seeds:
 		--bench-root $(BENCH_ROOT)
 
 # Planted faults: each check must fail on every one of them
-check-faults: check-scan-faults check-xprop-faults check-clocks-faults check-pin-order-faults
+check-faults: check-scan-faults check-xprop-faults check-clocks-faults check-pin-order-faults check-eco-faults
 
 check-scan-faults:
 	python3 tests/faults/scan_faults.py --results $(RESULTS) --reports $(REPORTS) \

@@ -2,12 +2,14 @@ include = "signoff/porthole_rx.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's variant; make signoff builds "base"
+# The flow's variant, and the variant whose layout is judged: make signoff
+# builds "base" and judges its ECO, "base_eco", which keeps the synthesis
 [vars]
+flow_variant = "base"
 variant = "base"
 
 [files]
-synth = "build/orfs/results/ihp-sg13g2/porthole_rx/$variant/1_2_yosys.v"
+synth = "build/orfs/results/ihp-sg13g2/porthole_rx/$flow_variant/1_2_yosys.v"
 odb = "build/orfs/results/ihp-sg13g2/porthole_rx/$variant/6_final.odb"
 gds = "build/orfs/results/ihp-sg13g2/porthole_rx/$variant/6_final.gds"
 
