@@ -94,6 +94,7 @@ module porthole_rx_tb;
   int          errors;
   bit          armed;
   longint      dsp_cycles;
+  longint      last_commit_cycle;
   int          drops_base;
   int          event_drops_expected;
   bit          drops_allowed;
@@ -190,6 +191,7 @@ module porthole_rx_tb;
       for (int b = 0; b < 32; b++)
         u_model.frame_in[b] = samples[b * 24 +: 24];
       u_model.commit(index);
+      last_commit_cycle = dsp_cycles;
       if (verbose)
         $display("%0t frame %0d committed, history %0d", $realtime, index, u_model.history);
     end
@@ -704,46 +706,214 @@ module porthole_rx_tb;
     stream_case("strong", samples, from, flushed);
   endtask
 
-  // one stop and restart of each clock, sixteen times
-  int  stop_count [4];
-  bit  ring_busy_loop;
+  // Stops of the stop_restart run, by clock: 0 clk_dsp, 1 clk_adc, 2 clk_sys
+  // and 3 clk_ring. Slot 4 of clock_errors holds the errors found before the
+  // first stop or after the last one.
+  localparam int STOP_WINDOW_LIMIT = 50000;
+  localparam int BUSY_STOPS_NEEDED = 8;
+  localparam int FIR_CYCLES = 256;
+  localparam int SYS_STOP_OUTSTANDING = 12;
+
+  int      stop_count [4];
+  int      busy_stops [4];
+  int      clock_errors [5];
+  int      errors_charged;
+  int      charged_clock;
+  longint  first_stop_cycle;
+  int      dsp_busy_frame;
+  int      dsp_busy_peak;
+  int      dsp_busy_record;
+  int      sys_busy_port;
+  int      sys_busy_raised;
+  bit      ring_shifting;
+  bit      ring_shifting_done;
+
+  function automatic string clock_name(input int clock);
+    case (clock)
+      0: return "clk_dsp";
+      1: return "clk_adc";
+      2: return "clk_sys";
+      3: return "clk_ring";
+      default: return "outside the stops";
+    endcase
+  endfunction
+
+  function automatic int errors_found();
+    return errors + u_sink.errors + u_ring.errors;
+  endfunction
+
+  // errors found since the last stop go to the clock that stopped
+  task automatic charge_errors(input int next_clock);
+    clock_errors[charged_clock] += errors_found() - errors_charged;
+    errors_charged = errors_found();
+    charged_clock = next_clock;
+  endtask
+
+  task automatic note_stop(input int clock);
+    charge_errors(clock);
+    if (first_stop_cycle < 0)
+      first_stop_cycle = dsp_cycles;
+  endtask
+
+  task automatic fail_on_clock(input int clock, input string text);
+    charge_errors(charged_clock);
+    fail(text);
+    clock_errors[clock]++;
+    errors_charged++;
+  endtask
+
+  function automatic bit peak_pending();
+    for (int k = 0; k < 32; k++)
+      if (u_model.pend_valid[k])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Two bursts in every channel, 96 frames apart, in a random channel order.
+  // The first ones raise a record in every frame from 128 to 159, and the
+  // second ones are on the air while the clocks stop. The amplitudes keep
+  // 32 overlapping tones clear of the 12-bit limit and give S from about
+  // 1.3 to 5 times the threshold.
+  localparam logic [23:0] STOP_THRESHOLD = 24'd50;
+
+  task automatic stop_restart_bursts();
+    int order [32];
+    for (int j = 0; j < 32; j++)
+      order[j] = j;
+    for (int j = 31; j > 0; j--) begin
+      int other;
+      int channel;
+      other = urand(0, j);
+      channel = order[j];
+      order[j] = order[other];
+      order[other] = channel;
+    end
+    for (int j = 0; j < 32; j++) begin
+      u_adc.add_burst(order[j], 2 + j, urand(90, 180));
+      u_adc.add_burst(order[j], 98 + j, urand(90, 180));
+    end
+  endtask
+
+  task automatic adc_stop();
+    note_stop(1);
+    if (u_adc.frame_open)
+      busy_stops[1]++;
+    u_clk_adc.stop();
+  endtask
+
+  // clk_dsp through the idle handshake, the stream paused at a frame start
+  task automatic dsp_stop();
+    int cycles;
+    bit frame;
+    bit peak;
+    bit record;
+    @(u_adc.frame_done);
+    wait_dsp(urand(10, 150));
+    hold_stream();
+    frame = dsp_cycles - last_commit_cycle < FIR_CYCLES;
+    idle_enter(cycles);
+    #(urand_real(0.0, dsp_period));
+    note_stop(0);
+    peak = peak_pending();
+    record = u_model.outstanding() > 0;
+    dsp_busy_frame += frame;
+    dsp_busy_peak += peak;
+    dsp_busy_record += record;
+    if (frame || peak || record)
+      busy_stops[0]++;
+    u_clk_dsp.stop();
+    #(urand_real(100.0, 1500.0));
+    u_clk_dsp.start();
+    stop_count[0]++;
+    wait_dsp(urand(1, 64));
+    idle_leave();
+    wait_dsp(2);
+    release_stream();
+  endtask
 
   task automatic run_stop_restart();
-    int          cycles;
+    int          kinds [16];
+    longint      window;
     logic [151:0] status;
-    longint      window_start;
     synthetic_setup(2, 32'hffff_ffff);
-    u_adc.add_burst(3, 2, 400);
-    u_adc.add_burst(9, 4, 400);
-    u_adc.add_burst(17, 8, 350);
-    u_adc.add_burst(25, 12, 400);
-    u_adc.add_burst(30, 20, 450);
-    u_adc.add_burst(12, 30, 400);
-    u_adc.add_burst(5, 44, 400);
-    u_adc.add_burst(21, 60, 400);
-    u_adc.add_burst(14, 100, 400);
+    configure(STOP_THRESHOLD, WORD, 32'hffff_ffff, 4'd0);
+    u_ring.send_settings();
+    stop_restart_bursts();
     u_sink.ready_percent = 90;
-    for (int c = 0; c < 4; c++)
+
+    // eight short clk_adc stops and five long ones at a frame start in random
+    // order, then the three long ones inside a frame, each of which restarts
+    // the history and so ends the records for 127 frames
+    for (int i = 0; i < 16; i++)
+      kinds[i] = (i < 8) ? 0 : ((i < 13) ? 1 : 2);
+    for (int i = 12; i > 0; i--) begin
+      int other;
+      int kind;
+      other = urand(0, i);
+      kind = kinds[i];
+      kinds[i] = kinds[other];
+      kinds[other] = kind;
+    end
+
+    for (int c = 0; c < 5; c++)
+      clock_errors[c] = 0;
+    for (int c = 0; c < 4; c++) begin
       stop_count[c] = 0;
+      busy_stops[c] = 0;
+    end
+    errors_charged = errors_found();
+    charged_clock = 4;
+    first_stop_cycle = -1;
+    dsp_busy_frame = 0;
+    dsp_busy_peak = 0;
+    dsp_busy_record = 0;
+    sys_busy_port = 0;
+    sys_busy_raised = 0;
+    ring_shifting = 1'b1;
+    ring_shifting_done = 1'b0;
+
     start_stream();
-    wait_index(32 * 6);
-    window_start = dsp_cycles;
-    ring_busy_loop = 1'b1;
+    wait_index(32 * 124);
     fork
       // clk_sys
       begin
         for (int i = 0; i < 16; i++) begin
-          #(urand_real(4000.0, 18000.0));
+          int  waited;
+          #(urand_real(2000.0, 5000.0));
+          // Wait for a record on the port, but stop only with at most 12
+          // records outstanding. A restart can flush a pending peak in every
+          // channel at once, and such a flush must not meet a stopped clk_sys.
+          // One raised during the stop reaches the FIFO after it ends, since
+          // a frame needs over 600 cycles to pass the lanes.
+          waited = 0;
+          do begin
+            @(negedge clk_sys);
+            waited++;
+          end while (waited < 2000 && ((!evt_tvalid && waited < 400) ||
+                                       u_model.outstanding() > SYS_STOP_OUTSTANDING));
+          if (urand(0, 3) != 0)
+            u_sink.hold_low = 1'b1;
+          #(urand_real(0.0, 2.0 * SYS_PERIOD));
+          note_stop(2);
+          sys_busy_port += evt_tvalid;
+          sys_busy_raised += (u_model.outstanding() > 0);
+          if (evt_tvalid || u_model.outstanding() > 0)
+            busy_stops[2]++;
           u_clk_sys.stop();
-          #(urand_real(50.0, 4000.0));
+          #(urand_real(50.0, 3000.0));
           u_clk_sys.start();
           stop_count[2]++;
+          wait_sys(urand(1, 4));
+          u_sink.hold_low = 1'b0;
         end
       end
       // clk_ring, in the middle of shifting
       begin
         for (int i = 0; i < 16; i++) begin
-          #(urand_real(4000.0, 18000.0));
+          #(urand_real(3000.0, 10000.0));
+          note_stop(3);
+          if (u_ring.shifted.size() > 0 && u_ring.step_kind.size() > 0)
+            busy_stops[3]++;
           u_clk_ring.stop();
           #(urand_real(30.0, 3000.0));
           u_clk_ring.start();
@@ -752,35 +922,35 @@ module porthole_rx_tb;
       end
       // data shifted through the segment comes out intact
       begin
-        while (ring_busy_loop) begin
+        while (ring_shifting) begin
           logic [151:0] first;
           first = {$urandom, $urandom, $urandom, $urandom, $urandom};
           u_ring.shift_word(first);
           u_ring.shift_word({$urandom, $urandom, $urandom, $urandom, $urandom});
           if (u_ring.shifted_out != first)
-            fail($sformatf("ring contents changed on the way through: %h became %h", first,
-                           u_ring.shifted_out));
+            fail_on_clock(3, $sformatf("ring contents changed on the way through: %h became %h",
+                                       first, u_ring.shifted_out));
         end
+        ring_shifting_done = 1'b1;
       end
-      // clk_adc and clk_dsp
+      // clk_adc and clk_dsp in turn
       begin
         for (int i = 0; i < 16; i++) begin
-          int kind;
-          wait_dsp(urand(50, 400));
-          kind = (i >= 11 && i <= 13) ? 2 : urand(0, 1);
-          case (kind)
+          wait_dsp(urand(20, 200));
+          case (kinds[i])
             0: begin
-              // short: no stop is detected
-              #(urand_real(0.0, ADC_PERIOD));
-              u_clk_adc.stop();
+              // short, inside a frame: no stop is detected
+              wait_frame_position(2, 28);
+              #(urand_real(0.0, ADC_PERIOD - 2.0));
+              adc_stop();
               #(urand_real(5.0, 40.0));
               u_clk_adc.start();
             end
             1: begin
-              // long, at a frame boundary with the stream paused
+              // long, at a frame start with the stream paused
               hold_stream();
               #(urand_real(0.0, ADC_PERIOD));
-              u_clk_adc.stop();
+              adc_stop();
               #(urand_real(400.0, 1500.0));
               u_clk_adc.start();
               wait_adc(16);
@@ -792,40 +962,51 @@ module porthole_rx_tb;
               // input FIFO's clear handshake.
               wait_frame_position(6, 14);
               #(urand_real(0.0, 60.0));
+              adc_stop();
               u_adc.spoil();
-              u_clk_adc.stop();
               #(urand_real(400.0, 1500.0));
               u_clk_adc.start();
               u_adc.resume(0);
             end
           endcase
           stop_count[1]++;
-          wait_dsp(urand(50, 400));
-          // clk_dsp through the idle handshake, the stream paused at a frame start
-          hold_stream();
-          idle_enter(cycles);
-          dsp_clock_off(urand_real(100.0, 1500.0));
-          stop_count[0]++;
-          wait_dsp(urand(1, 64));
-          idle_leave();
-          wait_dsp(2);
-          release_stream();
+          dsp_stop();
         end
       end
     join_any
-    // the last of the four finishes here
     wait (stop_count[0] == 16 && stop_count[1] == 16 && stop_count[2] == 16 && stop_count[3] == 16);
-    ring_busy_loop = 1'b0;
-    $display("stops within %0d clk_dsp cycles", dsp_cycles - window_start);
-    wait_index(32 * 200);
+    charge_errors(4);
+
+    // window and work in flight
+    window = dsp_cycles - first_stop_cycle;
+    $display("stop_restart: the 64 stops took %0d clk_dsp cycles", window);
+    if (window > STOP_WINDOW_LIMIT)
+      fail($sformatf("the 64 stops took %0d clk_dsp cycles, more than %0d", window,
+                     STOP_WINDOW_LIMIT));
+    for (int c = 0; c < 4; c++)
+      if (busy_stops[c] < BUSY_STOPS_NEEDED)
+        fail($sformatf("%s: %0d of 16 stops found work in flight, %0d needed", clock_name(c),
+                       busy_stops[c], BUSY_STOPS_NEEDED));
+
+    ring_shifting = 1'b0;
+    wait (ring_shifting_done);
+    wait_index(u_adc.next_index + 32 * 8);
     stop_stream();
     drain(20000);
     check_complete("stop_restart");
     check_counts("stop_restart", status);
-    $display("stop_restart: stops clk_dsp %0d clk_adc %0d clk_sys %0d clk_ring %0d",
-             u_clk_dsp.stops, u_clk_adc.stops, u_clk_sys.stops, u_clk_ring.stops);
-    $display("stop_restart: %0d records, %0d errors", record_log.size(),
-             errors + u_sink.errors + u_ring.errors);
+    charge_errors(4);
+
+    $display("stop_restart: clk_dsp stops %0d, with work in flight %0d (frame in the pipeline %0d, peak pending %0d, record waiting %0d), errors %0d",
+             stop_count[0], busy_stops[0], dsp_busy_frame, dsp_busy_peak, dsp_busy_record,
+             clock_errors[0]);
+    $display("stop_restart: clk_adc stops %0d, with work in flight %0d (inside a frame), errors %0d",
+             stop_count[1], busy_stops[1], clock_errors[1]);
+    $display("stop_restart: clk_sys stops %0d, with work in flight %0d (record on the port %0d, records raised and not received %0d), errors %0d",
+             stop_count[2], busy_stops[2], sys_busy_port, sys_busy_raised, clock_errors[2]);
+    $display("stop_restart: clk_ring stops %0d, with work in flight %0d (inside a shift), errors %0d",
+             stop_count[3], busy_stops[3], clock_errors[3]);
+    $display("stop_restart: errors outside the stops %0d", clock_errors[4]);
   endtask
 
   // The stream pauses after the frame whose commit raises the channel's next
@@ -1632,6 +1813,7 @@ module porthole_rx_tb;
     errors = 0;
     armed = 1'b0;
     dsp_cycles = 0;
+    last_commit_cycle = 0;
     drops_base = 0;
     event_drops_expected = 0;
     drops_allowed = 1'b0;
