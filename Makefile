@@ -48,7 +48,7 @@ ECO_HOLD_NS = 0.060
 ECO_DELAY_CELL = sg13g2_dlygate4sd1_1
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(ECO_VARIANT)
-.PHONY: eco-slack eco-round check-eco
+.PHONY: eco-slack eco-round check-eco picture-eco
 eco: final
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
@@ -89,6 +89,11 @@ eco-slack:
 		test -s $(ECO_REPORTS)/sram_$(ECO_TAG)_$$mode.tsv || \
 			{ echo "eco: no SRAM input table for $(ECO_TAG) in $$mode mode"; exit 1; }; \
 	done
+
+picture-eco:
+	$(ORFS_ECO) run RUN_SCRIPT=flow/save_image.tcl RUN_LOG_NAME_STEM=save_image_routed \
+		PRX_IMAGE=runs/routed_$(ECO_VARIANT).png PRX_DB=6_final QT_QPA_PLATFORM=offscreen > /dev/null
+	@ls -l runs/routed_$(ECO_VARIANT).png
 
 check-eco:
 	python3 scripts/check_eco.py --tables $(ECO_REPORTS)

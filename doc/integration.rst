@@ -12,7 +12,11 @@ assume. The behaviour itself is in :doc:`specification` and the ports in
 Unless another run is named, the figures come from route-6, ``make
 signoff`` on a clean clone of commit 36fea10 (RTL of 6fb0c81), whose
 sign-off run passed. The views are built by ``make views`` from that
-database.
+database. Release 1.1 is route-6 with a hold ECO at the SRAM inputs
+(eco-1): 31 delay cells and 3 antenna diodes in free sites, and no start
+cell moved, so the pins, outline, clock tree and power figures below stand
+for it too. Its views have not been built; ``make views`` builds those of
+the flow's own database.
 
 Hand-off views
 --------------
@@ -164,10 +168,12 @@ only while ``idle_ack`` is high, and must restart clk_dsp before it lowers
 ``idle_req``. ``idle_ack`` falls one cycle after ``idle_req``.
 
 The testbench's stop_restart run stops each of the four clocks 16 times at
-random phases while a burst stream runs. On the RTL, and on the synthesized
-and the routed netlists of route-6 from four start states each, and on the
-routed netlist with two more stimulus seeds, every record matched the
-reference model with no error (the run record Stop-restart results).
+random phases while records arrive from every channel, and at least 8 of
+each clock's stops must find work in flight. On the RTL, and on the
+synthesized netlist and the routed netlist of release 1.1 from four start
+states each, and on the routed netlist with two more stimulus seeds, every
+record matched the reference model with no error (the run record
+Stop-restart results).
 
 Event stream
 ------------
@@ -389,9 +395,11 @@ Corners
 
 The kit characterises the SRAM's fast corner at -55 C, not at -40 C as the
 cells, and it has no SRAM model at -40 C. Every fast-corner figure therefore
-times the macros on a colder die than the cells. This matters most for hold,
-which has 0.012 ns of slack at the fast corner in route-6, on an SRAM data
-input.
+times the macros on a colder die than the cells. This matters most for hold
+at the SRAM inputs. Route-6 had 0.012 ns there, and the hold ECO of release
+1.1 gave every SRAM input at least 0.060 ns in both modes (0.0618 ns worst
+in the ECO's own timing, eco-1), which leaves room for the macros' own
+figures to move with the 15 C between the two corners.
 
 Delivered SDC
 -------------

@@ -140,6 +140,15 @@ its hold equalled function mode's. DRC is the router's count.
      - 0
      - 1,178,338
      - 55.9%
+   * - :doc:`eco-1` (:doc:`release-1.1`)
+     - GDS, hold ECO, whole sign-off
+     - 0.545
+     - 0.000
+     - 0.040
+     - 0
+     - 0
+     - 1,178,805
+     - 55.9%
 
 Cell area counts every standard cell, and utilization adds the 623,167 um2 of
 macros over the 3,220,567 um2 core. place-1 and place-2 ran on the RTL while
@@ -149,6 +158,8 @@ to route-4, and from cts-4 on that of commit 6fb0c81, the one change after
 the freeze.
 From route-5 on, slack is sign-off's on the extracted layout, and r5 gives
 the flow's own figures at global route. ``placed_base.png`` is the picture of
-place-3 and ``routed_base.png`` that of route-6, with the clock nets'
-wiring. The stop-restart results are in
+place-3, ``routed_base.png`` that of route-6 and ``routed_base_eco.png``
+that of eco-1, with the clock nets' wiring. eco-1 is route-6 rebuilt from a
+clean clone and repaired by the hold ECO on its routed database, so its
+detailed routing ran only for the ECO's nets. The stop-restart results are in
 :doc:`stop-restart`.

@@ -51,9 +51,14 @@ equal to the model's.
 Results
 -------
 
-The figures are to be refilled from the release database. The stimulus
-changed after route-6, so no run of the present bench has been recorded
-here yet.
+These are the stop-restart results of release 1.1: ``make signoff`` on a
+clean clone of commit e5bed51, whose database is route-6 with the hold ECO
+(eco-1), and which sign-off passed. The RTL and synthesized runs come from
+sign-off's bench and gatesim checks, the routed runs with stimulus seed 1
+from its gatesim check, and those with seeds 2 and 3 from ``make
+check-seeds``. Every run passed with 0 errors on every clock and 0 outside
+the stops, no record was lost, duplicated or corrupted, ``event_drops``
+stayed 0, and the ring contents were intact after every clk_ring stop.
 
 .. list-table::
    :header-rows: 1
@@ -61,87 +66,69 @@ here yet.
    * - Netlist
      - Stimulus seed
      - Start state
-     - Stops within (clk_dsp cycles)
-     - Frames committed
-     - Frames dropped
+     - 64 stops within (clk_dsp cycles)
+     - Frames committed, dropped
      - Records
-     - Errors
+     - In flight: clk_dsp, clk_adc, clk_sys, clk_ring (of 16)
    * - RTL
      - 1
      - reset only
-     - to be refilled
-     - to be refilled
-     - to be refilled
-     - to be refilled
-     - to be refilled
+     - 24,672
+     - 171, 3
+     - 49 of 49
+     - 16, 11, 15, 16
    * - synthesized
      - 1
      - ones, random 1, 2, 3
-     - to be refilled
-     - to be refilled
-     - to be refilled
-     - to be refilled
-     - to be refilled
+     - 24,361, 24,672, 24,672, 24,361
+     - 169 or 171, 3
+     - 49 of 49
+     - 16, 11, 14 or 15, 16
    * - routed
      - 1
      - ones, random 1, 2, 3
-     - to be refilled
-     - to be refilled
-     - to be refilled
-     - to be refilled
-     - to be refilled
+     - 24,361, 24,672, 24,672, 24,361
+     - 169 or 171, 3
+     - 49 of 49
+     - 16, 11, 14 or 15, 16
    * - routed
      - 2
      - random 2
-     - to be refilled
-     - to be refilled
-     - to be refilled
-     - to be refilled
-     - to be refilled
+     - 24,731
+     - 170, 3
+     - 51 of 51
+     - 16, 11, 13, 16
    * - routed
      - 3
      - random 3
-     - to be refilled
-     - to be refilled
-     - to be refilled
-     - to be refilled
-     - to be refilled
+     - 24,771
+     - 173, 3
+     - 51 of 51
+     - 16, 11, 13, 16
 
-Per clock, for each run above:
+The start state moves the clocks' phases against each other by a few
+cycles, which is why the gate-level runs with seed 1 differ by start state
+in the cycle count and in one clk_sys stop. The three dropped frames are the
+long clk_adc stops inside a frame. The lines of the routed netlist with
+stimulus seed 2:
 
-.. list-table::
-   :header-rows: 1
+.. code-block:: text
 
-   * - Clock
-     - Stops
-     - Stops with work in flight
-     - Errors
-     - Ring contents
-   * - clk_dsp
-     - to be refilled
-     - to be refilled
-     - to be refilled
-     - not applicable
-   * - clk_adc
-     - to be refilled
-     - to be refilled
-     - to be refilled
-     - not applicable
-   * - clk_sys
-     - to be refilled
-     - to be refilled
-     - to be refilled
-     - not applicable
-   * - clk_ring
-     - to be refilled
-     - to be refilled
-     - to be refilled
-     - to be refilled
-   * - outside the stops
-     - not applicable
-     - not applicable
-     - to be refilled
-     - not applicable
+   stop_restart: the 64 stops took 24731 clk_dsp cycles
+   748991.7 ns stop_restart: committed 170 dropped 3 event_drops 0 frame_cycles 263 adc_stopped 0
+   stop_restart: clk_dsp stops 16, with work in flight 16 (frame in the pipeline 16, peak pending 13, record waiting 5), errors 0
+   stop_restart: clk_adc stops 16, with work in flight 11 (inside a frame), errors 0
+   stop_restart: clk_sys stops 16, with work in flight 13 (record on the port 11, records raised and not received 13), errors 0
+   stop_restart: clk_ring stops 16, with work in flight 16 (inside a shift), errors 0
+   stop_restart: errors outside the stops 0
+   stop_restart: 51 records received, 51 raised by the model, 103236 clk_dsp cycles, 69 ring statuses
+   BENCH PASS
+
+Not covered: the gate-level runs simulate the routed netlist without cell
+delays, so a stop that lands inside a real cell delay is not modelled. An
+error is charged to the clock whose stop came last before the bench found
+it, which is not always the stop that caused it, since a peak is reported
+63 frames after it occurs.
 
 Earlier stimulus, route-6
 -------------------------
