@@ -26,7 +26,7 @@ ECO's configuration, which also compares the ECO's database with route-6,
 gave **SIGNOFF PASS** (29 checks passed, frozen among them; lock, rebuilt,
 levels, faults and record not applicable). The project's own checks passed on the ECO's database: floorplan, scan shift through all eight chains, four-state reset, clock insertion and skew, reset release for all four resets, and stop_restart with stimulus seeds 2 and 3. `signoff run
 signoff/porthole_rx_eco.toml --release` on the same database gave
-**@RELVERDICT@** (runs/release-1.1.rst). The figures below come from eco-1, the database of
+**SIGNOFF PASS** (runs/release-1.1.rst). The figures below come from eco-1, the database of
 that `make signoff` (runs/eco-1.rst, runs/signoff.csv), unless another
 source is named.
 
@@ -110,7 +110,7 @@ Open, none of them a sign-off item (signoff/pending is empty):
 
 | Release | Commit | Layout | Verdicts | Record |
 |---|---|---|---|---|
-| 1.1 | e5bed51 | route-6 with the hold ECO (eco-1) | `make signoff` SIGNOFF PASS, `--release` @RELVERDICT@ | runs/release-1.1.rst |
+| 1.1 | e5bed51 | route-6 with the hold ECO (eco-1) | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS | runs/release-1.1.rst |
 | 1.0 | 36fea10 | route-6 | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS | runs/release-1.0.rst |
 
 Release 1.0 stays buildable from its commit: `make signoff` there rebuilds
