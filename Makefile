@@ -147,29 +147,32 @@ picture-routed: final
 	@ls -l runs/routed_$(VARIANT).png
 
 # Hand-off views: GDS, LEF abstract, netlist, SPEF and Liberty for each
-# corner, SDC for each mode, and the pin order. Every Liberty file comes from
-# a session that loads its corner alone. Each SDC is read back into a fresh
-# session with the delivered netlist and must time exactly as the session
-# that wrote it, and the pin order is checked against the interface.
-VIEWS = $(RESULTS)/views
-views: final
-	@rm -rf $(VIEWS) $(REPORTS)/views_*
+# corner, SDC for each mode, and the pin order, all from the signed-off
+# database, which is the hold ECO's. Every Liberty file comes from a session
+# that loads its corner alone. Each SDC is read back into a fresh session
+# with the delivered netlist and must time exactly as the session that wrote
+# it, and the pin order is checked against the interface. The ECO runs first
+# where its database is missing.
+VIEWS = $(ECO_RESULTS)/views
+views:
+	@test -f $(ECO_RESULTS)/6_final.odb || $(MAKE) --no-print-directory eco
+	@rm -rf $(VIEWS) $(ECO_REPORTS)/views_*
 	@for view in layout:lef func:sdc shift:sdc slow:lib typ:lib fast:lib; do \
 		name=$${view%:*}; \
 		file=$(VIEWS)/porthole_rx$$(test $$name = layout || echo _$$name).$${view#*:}; \
-		$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$name \
+		$(ORFS_ECO) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$name \
 			PRX_VIEW=$$name > /dev/null; \
 		test -s $$file || { echo "views: $$file was not written"; exit 1; }; \
 	done
 	@for mode in func shift; do \
-		$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_readback_$$mode \
+		$(ORFS_ECO) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_readback_$$mode \
 			PRX_VIEW=readback_$$mode > /dev/null; \
-		tail -n 3 $(REPORTS)/views_readback_$$mode.rpt 2> /dev/null; \
-		tail -n 1 $(REPORTS)/views_readback_$$mode.rpt 2> /dev/null | grep -qx PASS || exit 1; \
+		tail -n 3 $(ECO_REPORTS)/views_readback_$$mode.rpt 2> /dev/null; \
+		tail -n 1 $(ECO_REPORTS)/views_readback_$$mode.rpt 2> /dev/null | grep -qx PASS || exit 1; \
 	done
-	@$(ORFS) run RUN_SCRIPT=flow/pin_order.tcl RUN_LOG_NAME_STEM=views_pins > /dev/null
+	@$(ORFS_ECO) run RUN_SCRIPT=flow/pin_order.tcl RUN_LOG_NAME_STEM=views_pins > /dev/null
 	python3 scripts/check_pin_order.py --pins $(VIEWS)/porthole_rx_pins.csv --interface doc/interface.rst
-	cp $(RESULTS)/6_final.gds $(VIEWS)/porthole_rx.gds
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/porthole_rx.gds
 	@ls -l $(VIEWS)
 
 # The pin order check on its own, and against planted bad pin order files
@@ -178,7 +181,7 @@ check-pin-order:
 	python3 scripts/check_pin_order.py --pins $(VIEWS)/porthole_rx_pins.csv --interface doc/interface.rst
 
 check-pin-order-faults:
-	python3 tests/faults/pin_order_faults.py --results $(RESULTS) --work build/checks/faults/pin_order
+	python3 tests/faults/pin_order_faults.py --results $(ECO_RESULTS) --work build/checks/faults/pin_order
 
 # Sign-off from a clean checkout: the whole flow to GDS, the hold ECO, then
 # the ECO's sign-off run, which also compares its database with the flow's,

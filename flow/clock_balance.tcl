@@ -9,8 +9,8 @@
 # gives their read data the time back.
 
 namespace eval clock_balance {
-  # Slow-corner delay of one delay buffer (sg13g2_buf_16, one load)
-  variable step 0.1e-9
+  # Slow-corner delay of one delay buffer (sized to sg13g2_buf_8, one load)
+  variable step 0.15e-9
   variable macros {}
   variable upstream
   array set upstream {}

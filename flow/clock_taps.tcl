@@ -9,7 +9,7 @@
 # delayed, since the port drives it, so it only sets the target.
 
 namespace eval clock_taps {
-  variable buffer sg13g2_buf_16
+  variable buffer sg13g2_buf_2
 }
 
 # The clock port above a net, through buffers, taps and gates
@@ -117,8 +117,8 @@ proc clock_taps::means {} {
   return $found
 }
 
-# step: one buffer's delay at the slow corner, driving another one close by
-proc clock_taps::run {{step 0.1e-9}} {
+# step: one buf_2's delay at the slow corner, driving another one close by
+proc clock_taps::run {{step 0.15e-9}} {
   variable buffer
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set total 0

@@ -176,6 +176,49 @@ foreach rule [$block getNonDefaultRules] {
   }
 }
 
+# Clock wires as written
+# The router writes back every net that it reads, and it writes the clock
+# nets that carry a rule without the marks that give their pin segments the
+# default width (TAPER in DEF). Each such net that the ECO does not touch is
+# copied aside first, as a detached wire that the router does not see, and
+# its copy goes back after routing wherever the router left its shapes as
+# they were.
+proc wire_shapes {wire} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin $wire
+  set found {}
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set name [$via getName]
+      } else {
+        set name [[$shape getTechLayer] getName]
+      }
+      lappend found "$name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+    }
+  }
+  return [lsort $found]
+}
+set kept_wires {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL" || [$net getName] in $rerouted} {
+    continue
+  }
+  set holder [odb::dbNet_create $block eco_kept_wire]
+  set copy [odb::dbWire_create $holder]
+  $copy append [$net getWire]
+  $copy detach
+  odb::dbNet_destroy $holder
+  lappend kept_wires $net $copy
+}
+
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 
 # Antennas on the new wires
@@ -189,6 +232,22 @@ while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log] > 0 &&
 if {![design_is_routed]} {
   error "ECO left unrouted nets"
 }
+
+set restored 0
+set changed {}
+foreach {net copy} $kept_wires {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [wire_shapes $wire] eq [wire_shapes $copy]} {
+    odb::dbWire_destroy $wire
+    $copy attach $net
+    incr restored
+  } else {
+    odb::dbWire_destroy $copy
+    lappend changed [$net getName]
+  }
+}
+utl::info FLW 964 "$restored of [expr {[llength $kept_wires] / 2}] wires of nets with a rule back as written,\
+  [llength $changed] changed by the router: [join $changed]"
 foreach {layer_rule spacing} $rule_spacing {
   $layer_rule setSpacing $spacing
 }
@@ -287,6 +346,7 @@ puts $report "cells added: [llength $added], $index $delay_cell for $moved SRAM 
 puts $report "fill cells covered: [llength $displaced], new fill cells: $gap_fill"
 puts $report "nets routed again: [llength $rerouted]"
 puts $report "antenna rounds: $rounds"
+puts $report "wires of nets with a rule back as written: $restored, changed by the router: [llength $changed]"
 foreach name $repairs {
   puts $report "repaired $name [dict get $worst $name]"
 }

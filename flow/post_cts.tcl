@@ -5,29 +5,26 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 ::clock_trunk::attach_macros
 ::clock_trunk::split_fanout
 
+# Clock buffer sizes
+source [file join [file dirname [info script]] clock_sizing.tcl]
+clock_sizing::run
+
 # Clock gate outputs
-# A gate is a drive-1 cell. Where the tree builder put the first buffer of
-# a gate's tree 50 um or more away, a strong buffer beside the gate takes
-# that wire over (0.5 to 0.6 ns and a 0.7 ns edge otherwise). The gates
-# stand at their registers' centre, so this is rare.
+# A gate is a drive-1 cell, good for about 18 fF at the slow corner (the same
+# 130 ps edge as the buffers). Where its tree loads it more, a buffer beside
+# the gate, sized for the load, takes the net over.
+set gate_limit 17.7e-15
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
     continue
   }
   set net [[$inst findITerm GCLK] getNet]
-  lassign [$inst getLocation] x y
-  set farthest 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] eq $inst} {
-      continue
-    }
-    lassign [[$iterm getInst] getLocation] load_x load_y
-    set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
-  }
-  if {$farthest < 50 * $dbu} {
+  set load [clock_sizing::load $net]
+  if {$load <= $gate_limit} {
     continue
   }
-  insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell [clock_sizing::pick $load] -net [$net getName] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clk_gate_out -net_name clk_gate_out
 }

@@ -226,3 +226,6 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 934 "Scan chains stitched, see scan_chains.txt"
+
+# Spare cells, off the chains
+source [file join [file dirname [info script]] spare_cells.tcl]

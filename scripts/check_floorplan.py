@@ -124,8 +124,9 @@ def extract(odb_path, fault):
     data["supply_layers"] = sorted(supply_layers)
 
     data["chains"] = [trace_chain(block, chain) for chain in range(len(CHAIN_CLOCKS))]
+    # Spare flops stay off the chains until an ECO uses them
     data["scan_flops"] = sorted(inst.getName() for inst in block.getInsts()
-                                if inst.findITerm("SCD") is not None)
+                                if inst.findITerm("SCD") is not None and not inst.getName().startswith("spare_"))
     return data
 
 

@@ -348,8 +348,9 @@ def trace_chains(netlist, chains=range(8)):
                 errors.append(f"chain {chain}: {len(members)} flops are clocked from {clock}, "
                               f"not {expected} (first {members[0]})")
     if not errors:
+        # Spare flops stay off the chains until an ECO uses them
         left = [name for name in netlist.instances
-                if is_scan_flop(netlist, name) and name not in used]
+                if is_scan_flop(netlist, name) and name not in used and not name.startswith("spare_")]
         if left:
             errors.append(f"{len(left)} scan flops are on no chain (first {left[0]})")
     return result, errors

@@ -170,3 +170,8 @@ load_ff = 10
 workload = "test=workload"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
+
+# Workload power at the typical corner, 15% below the 93.7 mW of release 1.1
+[[goal]]
+figure = "power_mw"
+max = 80
