@@ -150,8 +150,8 @@ proc ::spare_cells::nearest_site {segments site width x y} {
 
 # Free area by bin
 set bin [expr {40 * $dbu}]
-array set capacity {}
-array set used {}
+array set spare_capacity {}
+array set spare_used {}
 foreach segment $segments {
   lassign $segment row_y x0 x1
   set bin_y [expr {$row_y / $bin}]
@@ -159,7 +159,7 @@ foreach segment $segments {
     set left [expr {max($x0, $bin_x * $bin)}]
     set right [expr {min($x1, ($bin_x + 1) * $bin)}]
     set key $bin_x,$bin_y
-    set capacity($key) [expr {([info exists capacity($key)] ? $capacity($key) : 0) + ($right - $left) * $row_height}]
+    set spare_capacity($key) [expr {([info exists spare_capacity($key)] ? $spare_capacity($key) : 0) + ($right - $left) * $row_height}]
   }
 }
 
@@ -181,7 +181,7 @@ foreach inst [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set key [expr {$x / $bin}],[expr {$y / $bin}]
-  set used($key) [expr {([info exists used($key)] ? $used($key) : 0) + [$box getDX] * [$box getDY]}]
+  set spare_used($key) [expr {([info exists spare_used($key)] ? $spare_used($key) : 0) + [$box getDX] * [$box getDY]}]
   set channel [lsearch -index 0 -exact [lmap {name x0 y0 x1 y1} $channels {
     expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}
   }] 1]
@@ -272,10 +272,10 @@ foreach site $sites {
   set best_free ""
   foreach {dx dy} {0 0 -1 0 1 0 0 -1 0 1 -1 -1 1 -1 -1 1 1 1} {
     set key [expr {$home_x + $dx}],[expr {$home_y + $dy}]
-    if {![info exists capacity($key)]} {
+    if {![info exists spare_capacity($key)]} {
       continue
     }
-    set free [expr {$capacity($key) - ([info exists used($key)] ? $used($key) : 0)}]
+    set free [expr {$spare_capacity($key) - ([info exists spare_used($key)] ? $spare_used($key) : 0)}]
     if {$best_free eq "" || $free > $best_free} {
       set best_free $free
       set anchor_x [expr {round(($home_x + $dx + 0.5) * $bin)}]
