@@ -5,6 +5,9 @@
 # north through the east half, in bands of alternating direction, so both of
 # its ends come back towards the scan pins on the north edge.
 
+# SRAM read registers, ahead of the chains
+source [file join [file dirname [info script]] sram_registers.tcl]
+
 namespace eval scan_stitch {
   variable band 15.0
   variable chains {clk_dsp {0 1 2 3 4} clk_adc 5 clk_sys 6 clk_ring 7}
