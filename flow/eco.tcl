@@ -67,10 +67,13 @@ source [file join [file dirname [info script]] global_route.tcl]
 global_route -start_incremental
 
 # Delay cells
-# One delay cell per net, 4 um out from the macro's edge, takes every SRAM
-# input on that net, so that the driver's lighter load does not speed up an
+# Every SRAM input on a repaired net goes behind a delay cell, 4 um out from
+# the macro's edge, so that the driver's lighter load does not speed up an
 # SRAM input left on it (a trial that moved one of two inputs took 51 ps
-# from the other). The driver's other loads keep their wiring.
+# from the other). Inputs within 20 um of each other share a cell. A drive-1
+# delay cell between two pins 150 um apart (the FIR delay line writes each
+# sample bit to both halves of its word) gave them a 0.78 ns edge, over the
+# macro's 0.6 ns limit. The driver's other loads keep their wiring.
 set delay_cell $::env(PRX_ECO_DELAY_CELL)
 set start_insts [dict create]
 foreach inst [$block getInsts] {
@@ -84,18 +87,30 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_1P_
   dict set sta_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $pin
 }
 set groups [dict create]
+set repaired_nets [dict create]
 foreach name $repairs {
   set net [[sta::sta_to_db_pin [dict get $sram_pins $name]] getNet]
-  if {[dict exists $groups [$net getName]]} {
+  if {[dict exists $repaired_nets [$net getName]]} {
     continue
   }
+  dict set repaired_nets [$net getName] 1
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-      lappend loads $iterm
+      set box [$iterm getBBox]
+      lappend loads [list [[$iterm getInst] getName] [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
     }
   }
-  dict set groups [$net getName] $loads
+  set cluster 0
+  set last ""
+  foreach load [lsort -index 0 [lsort -integer -index 1 $loads]] {
+    lassign $load macro x iterm
+    if {$last ne "" && ([lindex $last 0] ne $macro || $x - [lindex $last 1] > 20 * $dbu)} {
+      incr cluster
+    }
+    dict lappend groups "[$net getName] $cluster" $iterm
+    set last [list $macro $x]
+  }
 }
 set index 0
 set moved 0
