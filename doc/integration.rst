@@ -9,20 +9,18 @@ clocks, how to program it, and what the supply, power and timing figures
 assume. The behaviour itself is in :doc:`specification` and the ports in
 :doc:`interface`.
 
-Unless another run is named, the figures come from route-6, ``make
-signoff`` on a clean clone of commit 36fea10 (RTL of 6fb0c81), whose
-sign-off run passed. The views are built by ``make views`` from that
-database. Release 1.1 is route-6 with a hold ECO at the SRAM inputs
-(eco-1): 31 delay cells and 3 antenna diodes in free sites, and no start
-cell moved, so the pins, outline, clock tree and power figures below stand
-for it too. Its views have not been built; ``make views`` builds those of
-the flow's own database.
+Unless another run is named, the figures come from route-8, the layout of
+release 1.2: ``make signoff`` on a clean clone of commit 8edae5f (RTL of
+6fb0c81), whose sign-off run of the ECO's database passed. ``make views``
+builds the views from that database, the one signed off, which is the hold
+ECO's (14 delay cells at the SRAM inputs, no cell of the flow's database
+moved).
 
 Hand-off views
 --------------
 
-``make views`` writes every view from the final database into the ``views``
-folder of the flow results.
+``make views`` writes every view from the ECO's final database into the
+``views`` folder of the ECO variant's results.
 
 .. list-table::
    :header-rows: 1
@@ -274,8 +272,8 @@ the macros' supply pins. The block has no shape on TopMetal2, so the chip's
 TopMetal2 straps may cross it anywhere, and the block is fed where they
 cross its TopMetal1 straps.
 
-The static IR-drop check of route-6 passed against 3% per rail at the
-workload's power, with 0.13% (1.56 mV). It fed each net over all of its TopMetal1 pin shapes as
+The static IR-drop check of route-8 passed against 3% per rail at the
+workload's power, with 0.07% (0.89 mV). It fed each net over all of its TopMetal1 pin shapes as
 ideal supplies, which means that every strap is held at the supply over its
 whole length. The chip's TopMetal2 crossings are not modelled. The 3% result
 holds for a chip grid that crosses every TopMetal1 strap often enough that
@@ -336,10 +334,10 @@ An input budget of 3.2 ns, for example, means that ``idle_req`` is valid
 3.2 ns after clk_dsp reaches the block's registers, which is 3.2 ns plus the
 mean arrival after clk_dsp rises at the block's pin. An output budget counts
 back from the next edge at the registers in the same way. The mean arrivals
-of route-6 below convert the budgets to times at the pins. They come from
-route-6's sign-off run, the same in both modes.
+of route-8 below convert the budgets to times at the pins. They come from
+route-8's sign-off run, the same in both modes.
 
-.. list-table:: Mean clock arrival at the registers, route-6 (ns)
+.. list-table:: Mean clock arrival at the registers, route-8 (ns)
    :header-rows: 1
 
    * - Clock
@@ -347,32 +345,36 @@ route-6's sign-off run, the same in both modes.
      - Typical
      - Fast
    * - clk_dsp
-     - 2.059
-     - 1.326
-     - 0.910
+     - 2.096
+     - 1.310
+     - 0.867
    * - clk_adc
-     - 1.226
-     - 0.780
-     - 0.522
+     - 1.269
+     - 0.787
+     - 0.514
    * - clk_sys
-     - 0.657
-     - 0.410
-     - 0.268
+     - 0.676
+     - 0.414
+     - 0.262
    * - clk_ring
-     - 1.673
-     - 1.052
-     - 0.697
+     - 1.625
+     - 1.005
+     - 0.652
 
 Power
 -----
 
-The workload power of route-6 is 93.7 mW, in function mode over the sample
+The workload power of route-8 is 75.5 mW, in function mode over the sample
 stream of the workload run (4,259 to 4,904 us), with extracted parasitics and
 the SDC's drivers and loads. Glitches are not counted. It is taken at the
 typical corner alone, and the macros' part rests on the SRAM's typical
-Liberty, so the figure is an estimate. Of it, the clock trees take 34.3 mW,
-the flip-flops 31.2 mW, the macros 21.9 mW and the other logic 6.3 mW;
-leakage is 0.02 mW.
+Liberty, so the figure is an estimate. Of it, the clock trees take 16.2 mW,
+the flip-flops 31.2 mW, the macros 21.8 mW and the other logic 6.3 mW;
+leakage is 0.02 mW. Release 1.1 took 93.7 mW, 34.3 of it in clock trees of
+buf_16 throughout. A flip-flop takes 3.1 uW whenever its clock runs, so
+the units' own clock gates (the event FIFO, configuration copies and the
+ring's holding registers are stopped nearly always) matter more than how
+often registers load. The spare cells take 0.26 mW.
 
 Corners
 -------
@@ -398,7 +400,7 @@ cells, and it has no SRAM model at -40 C. Every fast-corner figure therefore
 times the macros on a colder die than the cells. This matters most for hold
 at the SRAM inputs. Route-6 had 0.012 ns there, and the hold ECO of release
 1.1 gave every SRAM input at least 0.060 ns in both modes (0.0618 ns worst
-in the ECO's own timing, eco-1), which leaves room for the macros' own
+in the ECO's own timing, eco-1; 0.0600 ns in route-8), which leaves room for the macros' own
 figures to move with the 15 C between the two corners.
 
 Delivered SDC
@@ -424,7 +426,7 @@ and requires the same clocks, the same ``check_setup`` result, the same
 worst slack from or to every data port at the slow and fast corners, and the
 same file when the session writes its constraints again. On a copy of the
 route-6 database both modes passed (479 lines of timing each, none
-different). The read-back was seen to fail on a function SDC that still
+different), and so did both modes of route-8's views. The read-back was seen to fail on a function SDC that still
 called the procedures and on one with a single port budget changed.
 
 The reference pins name registers of the delivered netlist, so the SDC

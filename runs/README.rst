@@ -149,6 +149,24 @@ its hold equalled function mode's. DRC is the router's count.
      - 0
      - 1,178,805
      - 55.9%
+   * - :doc:`route-7` (:doc:`power-1`, :doc:`cts-5`)
+     - GDS, hold ECO, whole sign-off (electrical and clocks failed)
+     - 0.534
+     - 0.000
+     - 0.060
+     - 0
+     - 0
+     - 1,119,069
+     - 54.1%
+   * - route-8 (:doc:`release-1.2`)
+     - GDS, hold ECO, whole sign-off
+     - 0.640
+     - 0.000
+     - 0.021
+     - 0
+     - 0
+     - 1,120,414
+     - 54.1%
 
 Cell area counts every standard cell, and utilization adds the 623,167 um2 of
 macros over the 3,220,567 um2 core. place-1 and place-2 ran on the RTL while
@@ -159,7 +177,9 @@ the freeze.
 From route-5 on, slack is sign-off's on the extracted layout, and r5 gives
 the flow's own figures at global route. ``placed_base.png`` is the picture of
 place-3, ``routed_base.png`` that of route-6 and ``routed_base_eco.png``
-that of eco-1, with the clock nets' wiring. eco-1 is route-6 rebuilt from a
+that of route-8 (release 1.2), with the clock nets' wiring. eco-1 is route-6 rebuilt from a
 clean clone and repaired by the hold ECO on its routed database, so its
-detailed routing ran only for the ECO's nets. The stop-restart results are in
+detailed routing ran only for the ECO's nets. route-7 and route-8 ran on
+the same RTL with the sized clock trees, spare cells and, in route-8, the
+SRAM read registers at their pins. The stop-restart results are in
 :doc:`stop-restart`.

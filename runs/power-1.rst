@@ -351,4 +351,5 @@ The plan
 
 The clock changes come first, because they touch no function and their
 saving alone should meet the 80 mW goal. Their trials and the routed
-results are in :doc:`cts-5` and :doc:`route-7`.
+results are in :doc:`cts-5`, :doc:`route-7` and :doc:`release-1.2`
+(75.5 mW).

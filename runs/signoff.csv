@@ -20,16 +20,16 @@ porthole_rx_eco,bench_cycles,690796
 porthole_rx_eco,bench_frame_cycles,263
 porthole_rx_eco,bench_stream_end_ns,4.90384e+06
 porthole_rx_eco,bench_stream_start_ns,4.25936e+06
-porthole_rx_eco,cell_area_um2,1.1788e+06
+porthole_rx_eco,cell_area_um2,1.12041e+06
 porthole_rx_eco,core_area_um2,3.22057e+06
 porthole_rx_eco,die_area_um2,3.30119e+06
 porthole_rx_eco,excepted_endpoints,4454
 porthole_rx_eco,exceptions,40
-porthole_rx_eco,hold_slack_ns,0.040472
+porthole_rx_eco,hold_slack_ns,0.021006
 porthole_rx_eco,max_delays_ns,7
 porthole_rx_eco,period_ns,7.143
-porthole_rx_eco,power_mw,93.6576
-porthole_rx_eco,setup_slack_ns,0.544723
+porthole_rx_eco,power_mw,75.5048
+porthole_rx_eco,setup_slack_ns,0.639978
 porthole_rx_eco,synth_cells,105915
 porthole_rx_eco,timed_endpoints,44358
-porthole_rx_eco,wire_length_um,3.12573e+06
+porthole_rx_eco,wire_length_um,3.15929e+06

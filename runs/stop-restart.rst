@@ -186,6 +186,36 @@ run only. Every run below gave 0 errors.
      - 3
      - 8 of 8
 
+Release 1.2
+-----------
+
+``make signoff`` on a clean clone of commit 8edae5f (route-8, the sized
+clock trees) passed sign-off's bench and gatesim checks, which include the
+stop_restart runs on the RTL, the synthesized netlist and the routed
+netlist with stimulus seed 1. ``make check-seeds`` on the routed netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stimulus seed
+     - 64 stops within (clk_dsp cycles)
+     - Frames committed, dropped
+     - Records received and raised
+     - Stops with work in flight (dsp, adc, sys, ring)
+     - Errors
+   * - 2
+     - 24,731
+     - 170, 3
+     - 51, 51
+     - 16, 11, 13, 16
+     - 0
+   * - 3
+     - 24,771
+     - 173, 3
+     - 51, 51
+     - 16, 11, 13, 16
+     - 0
+
 Not covered
 -----------
 
