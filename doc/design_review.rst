@@ -168,3 +168,80 @@ README and in runs/.
      - The partial frame is dropped before every ``idle_ack``, and samples
        are accepted again only from the next multiple of 32.
      - idle
+
+Release 1.3 change
+------------------
+
+The change request of release 1.3 (drop flag after a dropped partial frame,
+``revision`` in ring status bits 80:77) and its patch plan were reviewed
+before the RTL changed, by a reviewer who had the specification, the request
+and the plan. The reviewer worked each case in simulation on release 1.2's
+RTL and on the planned change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - After a capture, bits 80:77 read 0001. A settings load of 77 shifts,
+       which filled bits 74:0 from the zero status field in release 1.2,
+       now puts bit 77 into ``read_only``, so the update only captures the
+       status. The bench's short loads did this.
+     - serious
+     - None in the layout, since the request fixes the field at 80:77. The
+       interface and the integration notes say that every load shifts all
+       152 bits, as the loading sequence always did, and the bench's short
+       loads shift 81 bits.
+     - ring monitor (revision and zero field on every capture), reset_ring
+   * - T2
+     - The request's reading "the stream is incomplete before this record"
+       is wrong both ways. After a clk_adc stop the flagged record and the 25
+       after it carry indexes from before the gap, and a stop or adc reset at
+       a frame boundary loses 64 frames of events with no flag.
+     - serious
+     - The specification says that the flag marks a time (the first write
+       after a loss), gives the example and states the boundary case.
+     - stop_restart, idle, restart, reset_adc (bit 58 of every record)
+   * - T3
+     - The release 1.2 bench fails every run on the change: its ring monitor
+       wants bits 151:77 zero and its record check allows the flag only
+       after a dropped record.
+     - serious
+     - The bench takes the new rule and the revision field, and its cases
+       and model are regenerated unchanged.
+     - every run
+   * - T4
+     - A bench at the ports cannot see the cycle of a drop or of a write, so
+       when a drop and a write are close it cannot tell which record must
+       carry the flag.
+     - serious
+     - The bench judges the flag in a window and counts the records that it
+       cannot decide; every other record must match the rule exactly.
+     - stop_restart, drop_flag
+   * - T5
+     - With the ADC running, an idle handshake drops a partial frame about
+       97% of the time, so the first record of nearly every pass is flagged.
+     - minor
+     - Stated in the specification and the integration notes.
+     - idle (inside a frame)
+   * - T6
+     - A flagged record written just before an event FIFO clear
+       (``rst_sys_n``) is lost uncounted, and the next record carries no
+       flag.
+     - minor
+     - Stated in the specification: after its own ``rst_sys_n`` software
+       reads the counters. A further spare gate to set the flag at the
+       clear was not added.
+     - not covered by a run
+   * - T7
+     - The request says "at a full FIFO", but a record lost while the FIFO
+       clears also counts and sets the flag, and the counters can run ahead
+       of the flags.
+     - minor
+     - Wording in the specification and the interface.
+     - backpressure, reset_sys

@@ -187,8 +187,20 @@ The longest clk_sys stop (or ``evt_tready`` low time) that the chip may
 impose is therefore 64 us if no record may be lost at the highest event
 rate. A longer stop loses nothing while fewer than 16 events are raised
 during it. A record that finds the FIFO full is dropped and counted in
-``event_drops``, and the next record written has its drop flag set. In the
-stop_restart run the event FIFO dropped no record.
+``event_drops``. In the stop_restart run the event FIFO dropped no record.
+
+From release 1.3 the drop flag (bit 58) marks the first record written after
+any loss, a dropped record or a dropped partial frame. It marks a time, not an
+index: the records flushed by the restart after a clk_adc stop carry indexes
+from before the gap, the first of them flagged. Software that sees the flag
+reads the ring status. A change of ``event_drops`` means records were lost,
+and a change of ``frames_dropped`` means that a stretch of input (a clk_adc
+stop, an index gap or an idle handshake inside a frame) gave no records. The
+counters are cumulative and may already include a later loss. With the ADC
+running, almost every idle handshake drops a partial frame, so the first
+record of a pass is usually flagged. Release 1.2 and earlier flag dropped
+records only, so software that must run on both reads ``revision`` first
+(below).
 
 Programming
 -----------
@@ -213,6 +225,12 @@ update count marks the reset, so this holds also after a multiple of 256
 updates, when the count comes back to the value that both sides last
 applied. ``dsp_pending`` does not show that copy, so the controller sends the
 settings again after a ring reset before it relies on them.
+
+Status bits 80:77 hold ``revision``, the layout's metal revision. It reads 1
+from release 1.3 and 0 in releases 1.0 to 1.2, and any status capture, a
+``read_only`` poll included, shows it. Every load shifts all 152 bits. A
+shorter load that relied on the zero status field to clear ``read_only``
+would now make the update a status capture only.
 
 After a dsp reset the controller loads the coefficients (256 words) and the
 derotator programs (``{rate, doppler}`` at state addresses 32 to 63). The

@@ -187,8 +187,10 @@ seen high.
      - 0 to 31
    * - 58
      - drop
-     - at least one record was dropped before this one because the event
-       FIFO was full
+     - since the previous record was written, a record was dropped at a
+       full or clearing event FIFO or a partial frame was dropped (see the
+       specification's drop flag section); it marks a time, and records
+       after it can carry earlier indexes
    * - 57:24
      - index
      - frame index of the peak's frame, which is the channel sample index
@@ -285,7 +287,11 @@ Status captured into the segment on an update:
    * - 76:61
      - ``frames_dropped``
      - partial frames dropped since ``rst_dsp_n``, modulo 2^16
-   * - 151:77
+   * - 80:77
+     - ``revision``
+     - metal revision of the layout: 1 from release 1.3, 0 in releases 1.0
+       to 1.2
+   * - 151:81
      - zero
      -
 
@@ -305,3 +311,20 @@ Loading sequence
 A ``read_only`` update leaves the holding registers, the update count and the
 pending flags as they are, so a status poll never overwrites a command that is
 still waiting for clk_dsp.
+
+Changes in release 1.3
+----------------------
+
+Two changes are visible at the ports, both made in metal on release 1.2's
+layout:
+
+- The drop flag (record bit 58) is also set on the first record written after
+  a partial frame was dropped, not only after a dropped record.
+- Ring status bits 80:77 are ``revision`` and read 1. Releases 1.0 to 1.2
+  read zero there, so software can tell the revisions apart by one capture.
+
+Ports, pin order, timing budgets and every other field are unchanged. Every
+load must still shift all 152 bits. A controller that shifted fewer, relying
+on the zero field of the last capture to fill ``read_only`` and the command
+fields, now finds ``revision`` there (77 shifts put bit 77 into
+``read_only``, so the update would only capture the status).

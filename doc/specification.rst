@@ -405,7 +405,44 @@ the 32 channels raise at most one event per 4 us, and 16 entries hold 64 us
 of events at that rate. A clk_sys stop of up to 64 us therefore loses nothing
 at any event rate, and longer stops lose nothing while fewer than 16 events
 are raised during them. A record that finds the FIFO full is dropped and
-counted in ``event_drops``, and the next record written has its drop flag set.
+counted in ``event_drops``.
+
+Drop flag
+~~~~~~~~~
+
+Bit 58 of a record tells software that something was lost between the write
+of the previous record and the write of this one. The flag is set on the
+first record written into the event FIFO after a loss of either kind:
+
+- a record dropped because it found the event FIFO full or clearing (counted
+  in ``event_drops``);
+- a partial frame dropped (any clk_dsp cycle in which ``frames_dropped``
+  counts: a gap in the indexes, an input FIFO clear, a clk_adc stop or an
+  idle handshake inside a frame).
+
+The flag clears when that record is written, so the records after it carry 0
+until the next loss, and several losses before one write give one flag. A
+loss in the cycle in which a record is written leaves that record as it was,
+and the next record carries the flag. A loss with no later record leaves the
+flag pending until a record is written or ``rst_dsp_n`` clears it.
+
+The flag marks a point in time, not a place in the index sequence. A clk_adc
+stop inside frame 700, for example, drops the partial frame about 28 cycles
+after the last clk_adc edge, and the restart frame then flushes the pending
+peaks of every lane. The first of those records is written after the drop
+and carries the flag, although its index (say 690) and those of the records
+after it come from before the gap. Conversely, a stop, an adc reset or an
+idle handshake at a frame boundary drops no partial frame and sets no flag,
+although the restart that follows also gives no events for 64 frames. With
+the ADC running, an idle handshake falls inside a frame almost every time,
+so the first record of a pass usually carries the flag.
+
+``event_drops`` and ``frames_dropped`` in the ring status tell which loss it
+was. Both are cumulative, and a capture can already count a later loss whose
+flag is still pending. A record that carries the flag can itself be lost in
+an event FIFO clear (``rst_sys_n``) without a count, so after its own
+``rst_sys_n`` software reads both counters. Releases 1.0 to 1.2 set the flag
+for dropped records only.
 
 Ring
 ~~~~
@@ -415,7 +452,8 @@ and ``ring_dout``. The clk_ring edge that samples ``ring_update`` high copies
 the segment into the holding registers and increments the update count, unless
 the segment's ``read_only`` bit is set, and in either case copies the status
 into the segment for readback. Configuration therefore takes effect with no
-further ring edges.
+further ring edges. The status includes a 4-bit ``revision`` field, a constant
+of the layout's metal revision (1 from release 1.3, 0 before).
 
 The dsp side compares the Gray-coded update count and the ring's cleared flag
 with the values that it last applied. When either differs it copies the
@@ -534,3 +572,17 @@ the design review (:doc:`design_review`).
   ``history`` and reports pending peaks first, as a dsp reset does (S5).
 - With 12-bit samples and a 16-chip word, ``|C|^2`` has 32 bits, not 40, and
   ``M`` keeps its bits 31 to 13.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a metal-only change of release 1.2. Its base layers are
+release 1.2's, and the two changes below are made with spare cells.
+
+- The drop flag (record bit 58) is also set after a dropped partial frame,
+  as the drop flag section above gives. In release 1.2 it followed dropped
+  records only.
+- Ring status bits 80:77 hold ``revision``, which reads 1. Releases 1.0 to
+  1.2 read zero there.
+
+Nothing else that software can see has changed.
