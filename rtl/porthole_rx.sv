@@ -170,6 +170,7 @@ module porthole_rx #(
   logic        fir_waiting;
   logic [15:0] frames_committed;
   logic [15:0] frames_dropped;
+  logic        frame_lost;
 
   prx_frame_input u_frame_input (
     .clk(clk_dsp),
@@ -190,7 +191,8 @@ module porthole_rx #(
     .fir_waiting(fir_waiting),
     .frame_idle(frame_idle),
     .frames_committed(frames_committed),
-    .frames_dropped(frames_dropped)
+    .frames_dropped(frames_dropped),
+    .frame_lost(frame_lost)
   );
 
   // ring settings and memory write commands
@@ -333,6 +335,7 @@ module porthole_rx #(
     .peak_valid(peak_valid),
     .peak_ready(peak_ready),
     .peak_record(peak_record),
+    .frame_dropped(frame_lost),
     .fifo_valid(event_valid),
     .fifo_ready(event_ready),
     .fifo_data(event_data),

@@ -31,7 +31,8 @@ module prx_frame_input (
   // status
   output logic        frame_idle,
   output logic [15:0] frames_committed,
-  output logic [15:0] frames_dropped
+  output logic [15:0] frames_dropped,
+  output logic        frame_lost
 );
 
   localparam logic [6:0] HISTORY_LIMIT = 7'd64;
@@ -100,8 +101,6 @@ module prx_frame_input (
   // A sample that neither continues nor starts a frame ends the frame being
   // assembled, and so does a flush. A sample that starts a frame while one
   // is assembled also counts as a drop of the earlier one.
-  logic frame_lost;
-
   assign frame_lost = assembling && (flush || (held_valid && !in_order));
 
   always_ff @(posedge clk or negedge rst_n) begin

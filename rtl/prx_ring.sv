@@ -39,6 +39,8 @@ module prx_ring (
 
   localparam int SEGMENT_BITS = 152;
   localparam int STATUS_BITS  = 77;
+  localparam int REVISION_BITS = 4;
+  localparam logic [REVISION_BITS-1:0] REVISION = 4'd1;
 
   logic [SEGMENT_BITS-1:0] segment;
   logic                    read_only;
@@ -56,7 +58,7 @@ module prx_ring (
     if (!rst_n) begin
       segment <= '0;
     end else if (ring_update) begin
-      segment <= {{(SEGMENT_BITS - STATUS_BITS){1'b0}}, status};
+      segment <= {{(SEGMENT_BITS - REVISION_BITS - STATUS_BITS){1'b0}}, REVISION, status};
     end else begin
       segment <= {ring_din, segment[SEGMENT_BITS-1:1]};
     end
