@@ -6,8 +6,17 @@ WORK = build/orfs
 RESULTS = $(WORK)/results/ihp-sg13g2/porthole_rx/$(VARIANT)
 REPORTS = $(WORK)/reports/ihp-sg13g2/porthole_rx/$(VARIANT)
 
+# Base layers
+# Release 1.3 is a metal-only ECO on release 1.2's layout, so the flow still
+# builds the base from release 1.2's RTL: rtl/ with the files of
+# eco/release-1.2/rtl in place of their release 1.3 versions. The variant
+# rtl_1_3 synthesizes rtl/ alone, for the ECO's equivalence proof.
+BASE_RTL = $(wildcard eco/release-1.2/rtl/*.sv)
+BASE_VERILOG = $(sort $(filter-out $(addprefix rtl/,$(notdir $(BASE_RTL))),$(wildcard rtl/*.sv)) $(BASE_RTL))
+FLOW_VERILOG = $(if $(filter rtl_1_3,$(VARIANT)),$(sort $(wildcard rtl/*.sv)),$(BASE_VERILOG))
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT)
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) VERILOG_FILES="$(FLOW_VERILOG)"
 
 .PHONY: synth floorplan place cts route final eco check-eco-faults views signoff check-place report-place \
 	report-cts report-route picture picture-routed check-floorplan check-floorplan-fault \
@@ -47,7 +56,7 @@ ECO_REPORTS = $(WORK)/reports/ihp-sg13g2/porthole_rx/$(ECO_VARIANT)
 ECO_HOLD_NS = 0.060
 ECO_DELAY_CELL = sg13g2_dlygate4sd1_1
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(ECO_VARIANT)
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES="$(BASE_VERILOG)"
 .PHONY: eco-slack eco-round check-eco picture-eco
 eco: final
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
@@ -101,6 +110,62 @@ check-eco:
 check-eco-faults:
 	python3 tests/faults/eco_faults.py --tables $(ECO_REPORTS) --work build/checks/faults/eco
 
+# Metal-only functional ECO on the hold ECO's database, into a variant of
+# its own (VARIANT_eco_metal). flow/metal_eco.tcl rewires spare cells and
+# routes only the changed nets, the flow's report and GDS steps finish the
+# database, and the new paths and every SRAM input are timed on it. The
+# SRAM inputs are held to the hold ECO's bar against its database.
+METAL_VARIANT = $(ECO_VARIANT)_metal
+METAL_RESULTS = $(WORK)/results/ihp-sg13g2/porthole_rx/$(METAL_VARIANT)
+METAL_REPORTS = $(WORK)/reports/ihp-sg13g2/porthole_rx/$(METAL_VARIANT)
+METAL_FROM = $(ECO_RESULTS)/6_final.odb
+ORFS_METAL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(METAL_VARIANT) VERILOG_FILES="$(BASE_VERILOG)"
+.PHONY: metal-eco metal-timing synth-rtl picture-metal check-base check-masks
+metal-eco:
+	@test -f $(METAL_FROM) || $(MAKE) --no-print-directory eco
+	rm -rf $(METAL_RESULTS) $(METAL_REPORTS)
+	mkdir -p $(METAL_RESULTS) $(METAL_REPORTS)
+	$(ORFS_METAL) run RUN_SCRIPT=flow/metal_eco.tcl RUN_LOG_NAME_STEM=metal_eco PRX_METAL_FROM=$(METAL_FROM) \
+		NUM_CORES=8 > /dev/null
+	@cat $(METAL_REPORTS)/metal_eco.rpt || { echo "metal-eco: no patch report"; exit 1; }
+	@test -f $(METAL_RESULTS)/6_1_fill.odb || { echo "metal-eco: no database written"; exit 1; }
+	$(ORFS_METAL) do-6_report do-gds
+	@test -f $(METAL_RESULTS)/6_final.odb || { echo "metal-eco: the report step wrote no 6_final.odb"; exit 1; }
+	$(MAKE) --no-print-directory metal-timing
+
+# The patched nets' worst paths in both modes at both corners, and every
+# SRAM input against the hold ECO's database
+metal-timing:
+	@rm -f $(METAL_REPORTS)/metal_paths_* $(METAL_REPORTS)/sram_*
+	@for mode in func shift; do \
+		$(ORFS_METAL) run RUN_SCRIPT=flow/metal_eco_timing.tcl RUN_LOG_NAME_STEM=metal_timing_$$mode \
+			PRX_MODE=$$mode > /dev/null & \
+	done; wait
+	@for mode in func shift; do \
+		test -s $(METAL_REPORTS)/metal_paths_$$mode.txt || \
+			{ echo "metal-eco: no path table for $$mode mode"; exit 1; }; \
+		cat $(METAL_REPORTS)/metal_paths_$$mode.txt; \
+		cp $(ECO_REPORTS)/sram_after_$$mode.tsv $(METAL_REPORTS)/sram_before_$$mode.tsv || exit 1; \
+	done
+	python3 scripts/check_eco.py --tables $(METAL_REPORTS)
+
+# The masks that release 1.3 changes: its GDS against the hold ECO's, layer
+# by layer. Only routing metals and their vias may differ.
+check-masks:
+	python3 scripts/gds_masks.py --before $(ECO_RESULTS)/6_final.gds --after $(METAL_RESULTS)/6_final.gds \
+		| tee $(METAL_REPORTS)/masks.txt
+	@tail -n 1 $(METAL_REPORTS)/masks.txt | grep -qx "MASKS PASS"
+
+picture-metal:
+	$(ORFS_METAL) run RUN_SCRIPT=flow/save_image.tcl RUN_LOG_NAME_STEM=save_image_routed \
+		PRX_IMAGE=runs/routed_$(METAL_VARIANT).png PRX_DB=6_final QT_QPA_PLATFORM=offscreen > /dev/null
+	@ls -l runs/routed_$(METAL_VARIANT).png
+
+# Release 1.3's RTL alone, the netlist that the metal ECO is proved against
+synth-rtl:
+	$(MAKE) --no-print-directory synth VARIANT=rtl_1_3
+
 # Checks on the placed design
 # ORFS's run target pipes through tee and loses the exit status, so each check
 # writes its verdict to a report and make reads that.
@@ -148,32 +213,49 @@ picture-routed: final
 
 # Hand-off views: GDS, LEF abstract, netlist, SPEF and Liberty for each
 # corner, SDC for each mode, and the pin order, all from the signed-off
-# database, which is the hold ECO's. Every Liberty file comes from a session
-# that loads its corner alone. Each SDC is read back into a fresh session
-# with the delivered netlist and must time exactly as the session that wrote
-# it, and the pin order is checked against the interface. The ECO runs first
-# where its database is missing.
-VIEWS = $(ECO_RESULTS)/views
+# database, which is the metal ECO's (VIEWS_VARIANT=base_eco gives release
+# 1.2's). Every Liberty file comes from a session that loads its corner
+# alone. Each SDC is read back into a fresh session with the delivered
+# netlist and must time exactly as the session that wrote it, and the pin
+# order is checked against the interface. The database is built first where
+# it is missing.
+VIEWS_VARIANT ?= $(METAL_VARIANT)
+VIEWS_RESULTS = $(WORK)/results/ihp-sg13g2/porthole_rx/$(VIEWS_VARIANT)
+VIEWS_REPORTS = $(WORK)/reports/ihp-sg13g2/porthole_rx/$(VIEWS_VARIANT)
+VIEWS = $(VIEWS_RESULTS)/views
+ORFS_VIEWS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VIEWS_VARIANT) VERILOG_FILES="$(BASE_VERILOG)"
 views:
-	@test -f $(ECO_RESULTS)/6_final.odb || $(MAKE) --no-print-directory eco
-	@rm -rf $(VIEWS) $(ECO_REPORTS)/views_*
+	@test -f $(VIEWS_RESULTS)/6_final.odb || \
+		$(MAKE) --no-print-directory $(if $(filter $(ECO_VARIANT),$(VIEWS_VARIANT)),eco,metal-eco)
+	@rm -rf $(VIEWS) $(VIEWS_REPORTS)/views_*
 	@for view in layout:lef func:sdc shift:sdc slow:lib typ:lib fast:lib; do \
 		name=$${view%:*}; \
 		file=$(VIEWS)/porthole_rx$$(test $$name = layout || echo _$$name).$${view#*:}; \
-		$(ORFS_ECO) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$name \
+		$(ORFS_VIEWS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$name \
 			PRX_VIEW=$$name > /dev/null; \
 		test -s $$file || { echo "views: $$file was not written"; exit 1; }; \
 	done
 	@for mode in func shift; do \
-		$(ORFS_ECO) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_readback_$$mode \
+		$(ORFS_VIEWS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_readback_$$mode \
 			PRX_VIEW=readback_$$mode > /dev/null; \
-		tail -n 3 $(ECO_REPORTS)/views_readback_$$mode.rpt 2> /dev/null; \
-		tail -n 1 $(ECO_REPORTS)/views_readback_$$mode.rpt 2> /dev/null | grep -qx PASS || exit 1; \
+		tail -n 3 $(VIEWS_REPORTS)/views_readback_$$mode.rpt 2> /dev/null; \
+		tail -n 1 $(VIEWS_REPORTS)/views_readback_$$mode.rpt 2> /dev/null | grep -qx PASS || exit 1; \
 	done
-	@$(ORFS_ECO) run RUN_SCRIPT=flow/pin_order.tcl RUN_LOG_NAME_STEM=views_pins > /dev/null
+	@$(ORFS_VIEWS) run RUN_SCRIPT=flow/pin_order.tcl RUN_LOG_NAME_STEM=views_pins > /dev/null
 	python3 scripts/check_pin_order.py --pins $(VIEWS)/porthole_rx_pins.csv --interface doc/interface.rst
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/porthole_rx.gds
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/porthole_rx.gds
 	@ls -l $(VIEWS)
+
+# A metal-only change keeps the block's abstract: release 1.3's LEF must
+# equal release 1.2's, written from the hold ECO's database the same way.
+.PHONY: compare-lef
+compare-lef:
+	@test -s $(METAL_RESULTS)/views/porthole_rx.lef || $(MAKE) --no-print-directory views
+	rm -rf $(ECO_RESULTS)/views
+	$(ORFS_ECO) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_layout PRX_VIEW=layout > /dev/null
+	cmp $(ECO_RESULTS)/views/porthole_rx.lef $(METAL_RESULTS)/views/porthole_rx.lef
+	@echo "compare-lef: release 1.3's LEF abstract equals release 1.2's"
 
 # The pin order check on its own, and against planted bad pin order files
 .PHONY: check-pin-order check-pin-order-faults
@@ -181,25 +263,39 @@ check-pin-order:
 	python3 scripts/check_pin_order.py --pins $(VIEWS)/porthole_rx_pins.csv --interface doc/interface.rst
 
 check-pin-order-faults:
-	python3 tests/faults/pin_order_faults.py --results $(ECO_RESULTS) --work build/checks/faults/pin_order
+	python3 tests/faults/pin_order_faults.py --results $(VIEWS_RESULTS) --work build/checks/faults/pin_order
 
-# Sign-off from a clean checkout: the whole flow to GDS, the hold ECO, then
-# the ECO's sign-off run, which also compares its database with the flow's,
-# and the project's own checks on the ECO's database. Every check runs even
-# after a failure, and any failure fails the target.
+# Sign-off from a clean checkout: the base layers from release 1.2's RTL to
+# GDS, the hold ECO, which is release 1.2's signed-off database and must equal
+# it, release 1.3's RTL synthesized, the metal ECO, then the metal ECO's
+# sign-off run, which also compares its database with release 1.2's, and the
+# project's own checks on the patched database. Every check runs even after a
+# failure, and any failure fails the target.
 signoff:
 	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory clean-flow VARIANT=rtl_1_3
 	$(MAKE) --no-print-directory final
 	@status=0; \
 	$(MAKE) --no-print-directory eco || status=1; \
-	signoff run signoff/porthole_rx_eco.toml -D variant=$(ECO_VARIANT) --record || status=1; \
+	$(MAKE) --no-print-directory check-base || status=1; \
+	$(MAKE) --no-print-directory synth-rtl || status=1; \
+	$(MAKE) --no-print-directory metal-eco || status=1; \
+	signoff run signoff/porthole_rx_metal.toml -D variant=$(METAL_VARIANT) -D flow_variant=rtl_1_3 \
+		--record || status=1; \
+	$(MAKE) --no-print-directory check-masks || status=1; \
+	$(MAKE) --no-print-directory check-drop-flag || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory check-scan RESULTS=$(ECO_RESULTS) || status=1; \
-	$(MAKE) --no-print-directory check-xprop || status=1; \
+	$(MAKE) --no-print-directory check-scan RESULTS=$(METAL_RESULTS) || status=1; \
+	$(MAKE) --no-print-directory check-xprop RESULTS=$(WORK)/results/ihp-sg13g2/porthole_rx/rtl_1_3 || status=1; \
 	for check in check-clocks check-seeds; do \
-		$(MAKE) --no-print-directory $$check RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) || status=1; \
+		$(MAKE) --no-print-directory $$check RESULTS=$(METAL_RESULTS) REPORTS=$(METAL_REPORTS) || status=1; \
 	done; \
 	exit $$status
+
+# The rebuilt hold ECO's DEF and netlist against release 1.2's, as built
+# from a clean clone of its commit (the GDS carries its build date)
+check-base:
+	cd $(ECO_RESULTS) && sha1sum --check $(CURDIR)/eco/release-1.2/base.sha1
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --config flow/config.mk

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Testbench runs with further stimulus seeds on the routed porthole_rx netlist."""
+"""Testbench runs with further stimulus seeds on the routed porthole_rx netlist, or on RTL."""
 
 import argparse
 import glob
@@ -21,12 +21,16 @@ SUMMARY = ("test ", "stops within", "BENCH")
 
 
 def build(args, netlist, bench):
-    cells = os.path.join(args.work, "cells.v")
-    check_scan.run(["yosys", "-q", "-p",
-                    f"read_liberty -ignore_miss_func {check_scan.LIBERTY}; write_verilog -noattr {cells}"],
-                   os.path.join(args.work, "cells.log"), "yosys read_liberty")
-    copy = os.path.join(args.work, "netlist_sim.v")
-    check_scan.simulation_copy(netlist, copy)
+    if args.rtl:
+        design = args.rtl
+    else:
+        cells = os.path.join(args.work, "cells.v")
+        check_scan.run(["yosys", "-q", "-p",
+                        f"read_liberty -ignore_miss_func {check_scan.LIBERTY}; write_verilog -noattr {cells}"],
+                       os.path.join(args.work, "cells.log"), "yosys read_liberty")
+        copy = os.path.join(args.work, "netlist_sim.v")
+        check_scan.simulation_copy(netlist, copy)
+        design = [copy, cells, os.path.join(HERE, "scan_cells.v")]
     expanded = []
     for source in (os.path.join(args.bench_root, path) for path in bench["files"]):
         matches = sorted(glob.glob(source))
@@ -40,7 +44,7 @@ def build(args, netlist, bench):
                     "--x-assign", "unique", "--x-initial", "unique",
                     "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1",
                     "--top-module", bench["top"], "-Mdir", os.path.join(args.work, "obj"),
-                    *expanded, copy, cells, os.path.join(HERE, "scan_cells.v"), *check_scan.SRAM_MODELS],
+                    *expanded, *design, *check_scan.SRAM_MODELS],
                    os.path.join(args.work, "verilator.log"), "Verilator build")
     print(f"seeds: simulation built in {time.time() - started:.0f} s")
     return os.path.join(args.work, "obj", f"V{bench['top']}")
@@ -63,6 +67,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--results", default="build/orfs/results/ihp-sg13g2/porthole_rx/base")
     parser.add_argument("--netlist", help="routed netlist to simulate instead of the flow's")
+    parser.add_argument("--rtl", nargs="+", help="RTL files to simulate instead of a netlist")
     parser.add_argument("--bench-root", default=ROOT,
                         help="folder holding the bench's files, such as a checkout of the netlist's commit")
     parser.add_argument("--work", default="build/checks/seeds")
@@ -77,8 +82,15 @@ def main():
         with open(os.path.join(ROOT, "design.json")) as handle:
             design = json.load(handle)
         period = design["clocks"][0]["period_ns"]
-        netlist = check_scan.find_netlist(args)
-        print(f"seeds: netlist {netlist}, bench from {os.path.abspath(args.bench_root)}")
+        if args.rtl:
+            missing = [path for path in args.rtl if not os.path.isfile(path)]
+            if missing:
+                raise check_scan.CheckError(f"RTL file {missing[0]} does not exist")
+            netlist = None
+            print(f"seeds: RTL of {len(args.rtl)} files, bench from {os.path.abspath(args.bench_root)}")
+        else:
+            netlist = check_scan.find_netlist(args)
+            print(f"seeds: netlist {netlist}, bench from {os.path.abspath(args.bench_root)}")
         binary = build(args, netlist, design["bench"])
 
         with ThreadPoolExecutor(max_workers=min(args.jobs, len(args.seeds))) as pool:

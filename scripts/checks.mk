@@ -46,3 +46,26 @@ check-xprop-faults:
 
 check-clocks-faults:
 	python3 tests/faults/clocks_faults.py --results $(RESULTS) --work $(CHECKS_WORK)/faults/clocks
+
+# The drop flag's directed run (+test=drop_flag) on release 1.3's RTL and on
+# the metal ECO's routed netlist, where it must pass, and on release 1.2's
+# RTL and routed netlist, where it must fail on the drop flag alone. The
+# sign-off's bench has no room for a thirteenth run.
+DROP_FLAG_WORK = $(CHECKS_WORK)/drop_flag
+.PHONY: check-drop-flag
+check-drop-flag:
+	python3 scripts/check_seeds.py --rtl $(sort $(wildcard rtl/*.sv)) --test drop_flag --seeds 1 \
+		--work $(DROP_FLAG_WORK)/rtl_1_3
+	python3 scripts/check_seeds.py --results $(METAL_RESULTS) --test drop_flag --seeds 1 \
+		--work $(DROP_FLAG_WORK)/netlist_1_3
+	@mkdir -p $(DROP_FLAG_WORK)
+	@for run in rtl netlist; do \
+		if [ $$run = rtl ]; then source="--rtl $(BASE_VERILOG)"; else source="--results $(ECO_RESULTS)"; fi; \
+		python3 scripts/check_seeds.py $$source --test drop_flag --seeds 1 \
+			--work $(DROP_FLAG_WORK)/$${run}_1_2 > $(DROP_FLAG_WORK)/$${run}_1_2.log 2>&1; \
+		grep -E "drop_flag:|BENCH|FAIL" $(DROP_FLAG_WORK)/$${run}_1_2.log | head -n 12; \
+		grep -q "does not end in BENCH PASS" $(DROP_FLAG_WORK)/$${run}_1_2.log && \
+		grep -q "drop flag" $(DROP_FLAG_WORK)/$${run}_1_2.log || \
+			{ echo "drop flag: the run did not fail on release 1.2's $$run as it should"; exit 1; }; \
+		echo "drop flag: release 1.2's $$run fails the run, as it should"; \
+	done
