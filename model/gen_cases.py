@@ -262,7 +262,8 @@ def describe(name, events, frames):
           f"{len(events)} events")
     for event in events:
         print(f"  channel {event.channel:2d} peak frame {event.frame_index} "
-              f"reported in frame {event.report_frame} S {event.metric}")
+              f"reported in frame {event.report_frame} S {event.metric}"
+              + (" drop" if event.drop else ""))
 
 
 ADC_CASES = (("workload", workload), ("preamble", preamble), ("strong", strong), ("quiet", quiet))

@@ -1,12 +1,13 @@
 """Bit-exact reference model of porthole-rx."""
 
 import math
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 CHANNELS = 32
 TAPS = 8
 INDEX_BITS = 34
 INDEX_MASK = (1 << INDEX_BITS) - 1
+DROP_BIT = 58
 HISTORY_LIMIT = 64
 PEAK_AGE = 63
 
@@ -68,7 +69,7 @@ NCO = [(round_half_up(2047 * math.cos(2 * math.pi * p / 256)),
 
 def event_record(channel, frame_index, metric, drop=0):
     """Pack a 64-bit event record."""
-    return ((channel & 31) << 59) | ((drop & 1) << 58) \
+    return ((channel & 31) << 59) | ((drop & 1) << DROP_BIT) \
         | ((frame_index & INDEX_MASK) << 24) | (metric & 0xFFFFFF)
 
 
@@ -205,6 +206,7 @@ class Event:
     frame_index: int        # frame index of the peak
     metric: int
     record: int
+    drop: int = 0           # drop flag, record bit 58
 
 
 @dataclass
@@ -308,10 +310,11 @@ class FrameResult:
 
 
 class Receiver:
-    """clk_dsp side: frame commit, channelizer and correlator.
+    """clk_dsp side: frame commit, channelizer, correlator and drop flag.
 
     After ``reset`` the coefficient and state memories are zero, as after the
-    sweeps. Settings survive a reset because the ring holds them.
+    sweeps, and no drop is pending. Settings survive a reset because the ring
+    holds them.
     """
 
     def __init__(self, settings=None):
@@ -329,6 +332,17 @@ class Receiver:
         self.last_index = None
         self.history = 0
         self.committed = 0
+        self.drop_pending = False
+
+    def drop(self):
+        """A partial frame was dropped, or a record found the event FIFO full.
+
+        The first record raised after it carries the drop flag. The block
+        writes a record two to three frames after the commit that raises it
+        and flags the first record written after the loss, so in the block
+        the flag can go on a record raised by a frame before the loss.
+        """
+        self.drop_pending = True
 
     def write_coef(self, address, value):
         self.coef[address] = wrap(value, 16)
@@ -363,6 +377,10 @@ class Receiver:
         fft = fft32(fir)
         rot = self.derotator.frame(fft)
         sums, events = self.correlator.frame(tag, rot, self.settings)
+        if events and self.drop_pending:
+            first = events[0]
+            events[0] = replace(first, drop=1, record=first.record | (1 << DROP_BIT))
+            self.drop_pending = False
 
         self.last_index = tag.frame_index
         self.history = tag.history
@@ -391,10 +409,11 @@ def run(samples, coef, program, threshold, unique_word, channel_enable,
     committed_frames frame indexes that the dsp side commits; None commits
                      every complete frame. Leave a frame out to model a drop
                      (clk_adc stop, idle handshake, FIFO clear): the next
-                     committed frame is then a restart frame.
+                     committed frame is then a restart frame, and the next
+                     record carries the drop flag.
     dsp_resets       frame indexes before which rst_dsp_n is pulsed. The
                      memories are swept and written again with coef and
-                     program, and every pending peak is lost.
+                     program, and every pending peak and drop flag is lost.
     keep_frames      keep the unit values (capture, FIR, FFT, derotator,
                      S) of this many committed frames.
 
@@ -433,6 +452,7 @@ def run(samples, coef, program, threshold, unique_word, channel_enable,
                 result.frames.append(out)
             result.committed += 1
         else:
+            receiver.drop()
             result.dropped += 1
         frame = []
     return result

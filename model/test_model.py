@@ -100,6 +100,15 @@ def test_drops():
     reset = pm.run(**case, dsp_resets={150})
     check("dsp reset loses the pending peak", reset.events == [])
 
+    # the flag waits for the next record, and a dsp reset clears it
+    early = pm.run(**case, committed_frames=set(range(200)) - {20})
+    cleared = pm.run(**case, committed_frames=set(range(200)) - {20}, dsp_resets={30})
+    whole = pm.run(**case)
+    flags = [[(e.drop, e.record >> pm.DROP_BIT & 1) for e in r.events]
+             for r in (dropped, early, cleared, whole)]
+    check("drop flag on the first record after a dropped frame",
+          flags == [[(1, 1)], [(1, 1)], [(0, 0)], [(0, 0)]], f"flags {flags}")
+
 
 def test_strong():
     # M = (16 * 57)^2 >> 13 = 101 per repetition, S = 404 at the peak

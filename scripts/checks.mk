@@ -65,7 +65,7 @@ check-drop-flag:
 			--work $(DROP_FLAG_WORK)/$${run}_1_2 > $(DROP_FLAG_WORK)/$${run}_1_2.log 2>&1; \
 		grep -E "drop_flag:|BENCH|FAIL" $(DROP_FLAG_WORK)/$${run}_1_2.log | head -n 12; \
 		grep -q "does not end in BENCH PASS" $(DROP_FLAG_WORK)/$${run}_1_2.log && \
-		grep -q "drop flag" $(DROP_FLAG_WORK)/$${run}_1_2.log || \
+		grep -q "has drop flag 0, 1 expected" $(DROP_FLAG_WORK)/$${run}_1_2.log || \
 			{ echo "drop flag: the run did not fail on release 1.2's $$run as it should"; exit 1; }; \
 		echo "drop flag: release 1.2's $$run fails the run, as it should"; \
 	done

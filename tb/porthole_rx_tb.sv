@@ -98,7 +98,6 @@ module porthole_rx_tb;
   int          drops_base;
   int          event_drops_expected;
   bit          drops_allowed;
-  bit          drop_flag_allowed;
   int          records_dropped;
   logic [63:0] record_log [$];
   bit          finishing;
@@ -190,6 +189,7 @@ module porthole_rx_tb;
       samples = u_adc.done_samples.pop_front();
       for (int b = 0; b < 32; b++)
         u_model.frame_in[b] = samples[b * 24 +: 24];
+      u_model.commit_cycle = dsp_cycles;
       u_model.commit(index);
       last_commit_cycle = dsp_cycles;
       if (verbose)
@@ -226,8 +226,6 @@ module porthole_rx_tb;
       $display("%0t record %h", $realtime, record);
     channel = int'(record[63:59]);
     body = {record[63:59], record[57:0]};
-    if (record[58] && !drop_flag_allowed)
-      fail($sformatf("record %h has the drop flag set with no record dropped", record));
     found = -1;
     foreach (u_model.expected[channel][i])
       if (found < 0 && u_model.expected[channel][i].record == body)
@@ -242,6 +240,7 @@ module porthole_rx_tb;
     end
     if (u_model.expected[channel][found].forbidden)
       fail($sformatf("record %h arrived although a reset should have discarded it", record));
+    judge_drop_flag(record, longint'(u_model.expected[channel][found].raised));
     for (int i = 0; i < found; i++)
       if (!u_model.expected[channel][i].optional) begin
         if (drops_allowed)
@@ -252,6 +251,148 @@ module porthole_rx_tb;
       end
     repeat (found + 1)
       void'(u_model.expected[channel].pop_front());
+  endtask
+
+  //--------------------------------------------------------------------------
+  // drop flag
+  //--------------------------------------------------------------------------
+
+  // A loss is a partial frame dropped or a record lost at a full event FIFO,
+  // placed within a window of clk_dsp cycles. The first record written after
+  // it carries the drop flag. A dsp reset clears the flag, so a loss counts
+  // only for records written up to the reset cycle in cleared.
+  typedef struct {
+    longint first;
+    longint last;
+    longint cleared;
+    bit     maybe;
+    string  cause;
+  } loss_t;
+
+  loss_t  losses [$];
+  longint write_floor;
+  int     flags_judged;
+  int     flags_undecided;
+
+  // A partial frame is dropped within 40 cycles of the stimulus that ends
+  // it: the stop detector needs 24 quiet cycles after the synchronized
+  // clk_adc toggle, an idle request or an input FIFO clear a few.
+  localparam int DROP_DELAY = 40;
+
+  // Cycles from the commit that raises a record to its FIFO write, measured
+  // at the nominal clk_dsp period: 544 to 586 for channel 0 in every run and
+  // seed tried. The lanes write channel k about 18 (k / 4) + 3 (k % 4)
+  // cycles after channel 0, and a frame passes up to 42 cycles faster or
+  // slower with the load of the pipeline.
+  localparam int WRITE_DELAY = 534;
+  localparam int WRITE_SPREAD = 62;
+
+  task automatic note_loss(input string cause, input longint first, input longint last);
+    loss_t loss;
+    loss.first = first;
+    loss.last = last;
+    loss.cleared = 64'h7fff_ffff_ffff_ffff;
+    loss.maybe = 1'b0;
+    loss.cause = cause;
+    losses.push_back(loss);
+    if (verbose)
+      $display("%0t loss (%s) in cycles %0d to %0d", $realtime, cause, first, last);
+  endtask
+
+  // the partial frame is lost and the next frame restarts the history
+  task automatic drop_frame(input string cause);
+    if (u_adc.frame_open)
+      note_loss(cause, dsp_cycles, dsp_cycles + DROP_DELAY);
+    u_adc.spoil();
+  endtask
+
+  always begin
+    @(u_adc.input_cleared);
+    note_loss("input FIFO clear", dsp_cycles, dsp_cycles + DROP_DELAY);
+  end
+
+  // records waiting in the event FIFO are lost and may have taken the flag
+  always @(negedge rst_sys_n) begin
+    foreach (losses[i])
+      if (losses[i].first < dsp_cycles)
+        losses[i].maybe = 1'b1;
+  end
+
+  task automatic clear_losses();
+    foreach (losses[i])
+      if (losses[i].cleared > dsp_cycles)
+        losses[i].cleared = dsp_cycles;
+  endtask
+
+  // The FIFO keeps the write order, so each record is written after the one
+  // before it. A loss whose window overlaps the record's write leaves the
+  // record undecided, and the flag then tells whether the loss came first.
+  task automatic judge_drop_flag(input logic [63:0] record, input longint raised);
+    int     channel;
+    longint earliest;
+    longint latest;
+    bit     certain;
+    bit     undecided;
+    int     candidates;
+    string  cause;
+    channel = int'(record[63:59]);
+    earliest = raised + WRITE_DELAY + 18 * (channel / 4) + 3 * (channel % 4);
+    latest = earliest + WRITE_SPREAD;
+    if (dsp_cycles < earliest)
+      fail($sformatf("bench: record %h arrived %0d cycles after its commit, before its write window",
+                     record, dsp_cycles - raised));
+    if (latest > dsp_cycles)
+      latest = dsp_cycles;
+    if (earliest <= write_floor)
+      earliest = write_floor + 1;
+    write_floor = earliest;
+    if (verbose)
+      $display("%0t record %h written in cycles %0d to %0d", $realtime, record, earliest, latest);
+
+    certain = 1'b0;
+    undecided = 1'b0;
+    candidates = 0;
+    cause = "";
+    foreach (losses[i]) begin
+      if (earliest > losses[i].cleared || losses[i].first >= latest)
+        continue;
+      candidates++;
+      if (losses[i].last < earliest && latest <= losses[i].cleared) begin
+        if (losses[i].maybe) begin
+          undecided = 1'b1;
+        end else begin
+          certain = 1'b1;
+          cause = losses[i].cause;
+        end
+      end else begin
+        undecided = 1'b1;
+      end
+    end
+
+    if (certain || !undecided) begin
+      flags_judged++;
+      if (record[58] != certain)
+        fail(certain ? $sformatf("record %h has drop flag 0, 1 expected after the loss (%s)", record, cause)
+                     : $sformatf("record %h has drop flag 1 with no loss since the record before it", record));
+    end else begin
+      flags_undecided++;
+      if (verbose)
+        $display("%0t record %h: drop flag %0d undecided", $realtime, record, record[58]);
+    end
+
+    // losses before this write are used up, overlapping ones may be
+    for (int i = losses.size() - 1; i >= 0; i--) begin
+      if (earliest > losses[i].cleared) begin
+        losses.delete(i);
+      end else if (losses[i].first < latest) begin
+        if (losses[i].last < earliest && latest <= losses[i].cleared)
+          losses.delete(i);
+        else if (record[58] && !certain && candidates == 1)
+          losses.delete(i);
+        else if (record[58])
+          losses[i].maybe = 1'b1;
+      end
+    end
   endtask
 
   // every required record has arrived
@@ -377,6 +518,7 @@ module porthole_rx_tb;
   task automatic model_dsp_reset();
     u_model.mark_optional(u_model.serial - 10);
     u_model.reset_dsp();
+    clear_losses();
     u_adc.spoil();
     u_adc.resume(0);
     drops_base = u_adc.expected_drops;
@@ -963,7 +1105,7 @@ module porthole_rx_tb;
               wait_frame_position(6, 14);
               #(urand_real(0.0, 60.0));
               adc_stop();
-              u_adc.spoil();
+              drop_frame("clk_adc stop");
               #(urand_real(400.0, 1500.0));
               u_clk_adc.start();
               u_adc.resume(0);
@@ -1086,7 +1228,7 @@ module porthole_rx_tb;
     // inside a frame: the partial frame is dropped and the next one restarts
     wait_index(32 * 150);
     wait_frame_position(6, 10);
-    u_adc.spoil();
+    drop_frame("idle handshake");
     idle_raise();
     u_adc.streaming = 1'b0;
     idle_wait_ack(cycles);
@@ -1101,7 +1243,7 @@ module porthole_rx_tb;
     wait_index(32 * 160);
     wait_frame_position(5, 12);
     #(urand_real(0.0, 60.0));
-    u_adc.spoil();
+    drop_frame("clk_adc stop");
     u_clk_adc.stop();
     wait_dsp(urand(0, 8));
     idle_enter(cycles);
@@ -1120,7 +1262,7 @@ module porthole_rx_tb;
     // clk_adc stop inside a clk_dsp stop: no frame takes samples from the stop
     wait_index(32 * 170);
     wait_frame_position(6, 12);
-    u_adc.spoil();
+    drop_frame("idle handshake");
     idle_enter(cycles);
     u_clk_dsp.stop();
     #(urand_real(200.0, 600.0));
@@ -1141,6 +1283,7 @@ module porthole_rx_tb;
     check_counts("idle", status);
 
     // with nothing in flight the acknowledge follows the 32 cycles at once
+    drop_frame("idle handshake");
     idle_enter(cycles);
     $display("%0t idle_ack after %0d cycles with the pipeline empty", $realtime, cycles);
     if (cycles > 40)
@@ -1156,6 +1299,7 @@ module porthole_rx_tb;
     int          raised;
     int          held;
     int          from;
+    longint      blocked;
     logic [151:0] status;
     power_up(1'b1);
     configure(24'd200, WORD, 32'hffff_ffff, 4'd0);
@@ -1174,6 +1318,7 @@ module porthole_rx_tb;
     // the burst's records are raised by frame 128 with evt_tready low
     wait_index(32 * 120);
     u_sink.hold_low = 1'b1;
+    blocked = dsp_cycles;
     wait_index(32 * 140);
     take_records();
     if (record_log.size() != 0)
@@ -1212,10 +1357,10 @@ module porthole_rx_tb;
       end
     if (records_dropped + held != raised)
       fail($sformatf("%0d records held and %0d dropped, %0d raised", held, records_dropped, raised));
+    note_loss("records lost at a full FIFO", blocked, dsp_cycles);
     drops_allowed = 1'b0;
 
     // the next record written carries the drop flag, later ones do not
-    drop_flag_allowed = 1'b1;
     from = record_log.size();
     u_sink.ready_percent = 100;
     wait_index(32 * 230);
@@ -1308,7 +1453,9 @@ module porthole_rx_tb;
     realtime     release_time;
     logic [63:0] value;
 
-    // waiting at the reset, with clk_dsp stopped
+    // waiting at the reset, with clk_dsp stopped; the stream stopped inside
+    // a frame, which the idle request drops
+    drop_frame("idle handshake");
     idle_enter(cycles);
     u_clk_dsp.stop();
     u_ring.threshold = 24'd280;
@@ -1384,7 +1531,7 @@ module porthole_rx_tb;
     wait_index(32 * 90);
     wait_frame_position(6, 14);
     #(urand_real(0.0, 60.0));
-    u_adc.spoil();
+    drop_frame("clk_adc stop");
     u_clk_adc.stop();
     #(urand_real(500.0, 1500.0));
     u_clk_adc.start();
@@ -1404,6 +1551,131 @@ module porthole_rx_tb;
       if (!seen)
         fail("the pending peak of channel 10 was not flushed by the restart");
     end
+  endtask
+
+  // the first record after a loss carries the drop flag and the second not
+  task automatic check_flag_pair(input string what, input int from);
+    if (record_log.size() < from + 2) begin
+      fail($sformatf("%s: %0d records after it, at least 2 expected", what, record_log.size() - from));
+      return;
+    end
+    $display("%0t %s: drop flags %0d and %0d on records %h and %h", $realtime, what,
+             record_log[from][58], record_log[from + 1][58], record_log[from], record_log[from + 1]);
+    if (!record_log[from][58] || record_log[from + 1][58])
+      fail($sformatf("%s: drop flags %0d and %0d on the next two records, 1 and 0 expected", what,
+                     record_log[from][58], record_log[from + 1][58]));
+  endtask
+
+  // One loss of each kind, far enough apart that every record is decided.
+  // A restart flushes the pending peaks, so the records after each loss are
+  // raised at once: those of an impulse after a clk_adc stop, with
+  // evt_tready low so that some find the FIFO full, then two after an adc
+  // reset at a frame start, which drops nothing, and two after an idle
+  // request inside a frame.
+  task automatic run_drop_flag();
+    int          cycles;
+    int          raised;
+    int          held;
+    int          from;
+    longint      blocked;
+    logic [151:0] status;
+    power_up(1'b1);
+    configure(24'd200, WORD, 32'hffff_ffff, 4'd0);
+    load_filter(1, 32767);
+    u_ring.send_settings();
+    u_adc.use_case = 1'b0;
+    u_adc.burst_word = WORD;
+    u_adc.noise = 0;
+    u_adc.add_burst(32, 2, 2000);
+    start_stream();
+
+    // clk_adc stop with the impulse's peaks pending and evt_tready low
+    wait_index(32 * 68);
+    u_sink.hold_low = 1'b1;
+    wait_frame_position(6, 14);
+    #(urand_real(0.0, 60.0));
+    drop_frame("clk_adc stop");
+    u_clk_adc.stop();
+    #(urand_real(400.0, 1500.0));
+    u_clk_adc.start();
+    u_adc.resume(0);
+    blocked = dsp_cycles;
+    wait_index(u_adc.next_index + 32 * 3);
+    wait_dsp(1200);
+    raised = 0;
+    for (int k = 0; k < 32; k++)
+      foreach (u_model.expected[k][i])
+        if (u_model.expected[k][i].record[57:24] == 34'd65)
+          raised++;
+    if (raised < CAPACITY + 2)
+      fail($sformatf("bench: %0d records flushed, too few to fill the event FIFO", raised));
+    u_sink.hold_low = 1'b0;
+    wait_dsp(600);
+    take_records();
+    held = record_log.size();
+    if (held != CAPACITY)
+      fail($sformatf("%0d records held in the event FIFO and output register, %0d expected",
+                     held, CAPACITY));
+    check_flag_pair("clk_adc stop", 0);
+    for (int k = 0; k < 32; k++)
+      if (u_model.expected[k].size() > 0 && u_model.expected[k][0].record[57:24] == 34'd65) begin
+        void'(u_model.expected[k].pop_front());
+        records_dropped++;
+      end
+    if (records_dropped + held != raised)
+      fail($sformatf("%0d records held and %0d dropped, %0d raised", held, records_dropped, raised));
+    note_loss("records lost at a full FIFO", blocked, dsp_cycles);
+    event_drops_expected = records_dropped;
+
+    // two peaks flushed by an adc reset with the stream paused at a frame start
+    u_adc.burst_count = 0;
+    u_adc.add_burst(9, u_adc.next_index / 32 + 2, 400);
+    u_adc.add_burst(27, u_adc.next_index / 32 + 3, 400);
+    wait_index(u_adc.next_index + 32 * 68);
+    hold_stream();
+    wait_dsp(200);
+    from = record_log.size();
+    #(urand_real(0.0, 60.0));
+    rst_adc_n = 1'b0;
+    #(2 * ADC_PERIOD + 1.0);
+    rst_adc_n = 1'b1;
+    wait_adc(16);
+    u_adc.burst_count = 0;
+    u_adc.add_burst(12, 2, 400);
+    u_adc.add_burst(20, 3, 400);
+    release_stream();
+    wait_index(32 * 4);
+    wait_dsp(1500);
+    take_records();
+    check_flag_pair("records lost at a full FIFO", from);
+
+    // two peaks flushed after an idle request inside a frame
+    wait_index(32 * 68);
+    wait_frame_position(6, 10);
+    from = record_log.size();
+    drop_frame("idle handshake");
+    idle_raise();
+    u_adc.streaming = 1'b0;
+    idle_wait_ack(cycles);
+    wait_dsp(64);
+    idle_leave();
+    u_adc.resume(0);
+    start_stream();
+    wait_index(u_adc.next_index + 32 * 4);
+    stop_stream();
+    drain(20000);
+    check_flag_pair("idle handshake", from);
+
+    check_complete("drop_flag");
+    check_counts("drop_flag", status);
+    $display("%0t drop_flag: revision %0d, bits 151:81 %h", $realtime, u_ring.revision(status),
+             status[151:81]);
+    if (u_ring.revision(status) != 1 || status[151:81] != '0)
+      fail($sformatf("revision %0d and bits 151:81 %h in the status, 1 and zero expected",
+                     u_ring.revision(status), status[151:81]));
+    if (flags_undecided != 0)
+      fail($sformatf("bench: %0d records undecided in a run that spaces its losses apart",
+                     flags_undecided));
   endtask
 
   // Counted from the clk_adc edge that captures a frame's last sample, the
@@ -1794,6 +2066,8 @@ module porthole_rx_tb;
     total = errors + u_sink.errors + u_ring.errors;
     $display("%s: %0d records received, %0d raised by the model, %0d clk_dsp cycles, %0d ring statuses",
              test_name, record_log.size(), u_model.records_raised, dsp_cycles, u_ring.statuses);
+    $display("%s: drop flag: %0d records judged, %0d undecided (drop within the detector window of the write)",
+             test_name, flags_judged, flags_undecided);
     if (total == 0)
       $display("BENCH PASS");
     else
@@ -1817,8 +2091,10 @@ module porthole_rx_tb;
     drops_base = 0;
     event_drops_expected = 0;
     drops_allowed = 1'b0;
-    drop_flag_allowed = 1'b0;
     records_dropped = 0;
+    write_floor = 0;
+    flags_judged = 0;
+    flags_undecided = 0;
     sweep_reads = 0;
     finishing = 1'b0;
     verbose = 1'b0;
@@ -1844,6 +2120,7 @@ module porthole_rx_tb;
       "backpressure": run_backpressure();
       "ring": run_ring();
       "restart": run_restart();
+      "drop_flag": run_drop_flag();
       "reset_dsp": run_reset_dsp();
       "reset_adc": run_reset_adc();
       "reset_sys": run_reset_sys();

@@ -52,6 +52,7 @@ module prx_tb_adc (
   logic [33:0] done_index [$];
   logic [767:0] done_samples [$];
   event        frame_done;
+  event        input_cleared;
 
   initial begin
     adc_data = '0;
@@ -192,8 +193,10 @@ module prx_tb_adc (
     next_index = 0;
     dc_acc_i = 0;
     dc_acc_q = 0;
-    if (frame_open)
+    if (frame_open) begin
       expected_drops++;
+      -> input_cleared;
+    end
     frame_open = 1'b0;
   end
 

@@ -6,6 +6,7 @@ module prx_tb_model;
     logic        optional;
     logic        forbidden;
     logic [31:0] frame;
+    logic [63:0] raised;
     logic [62:0] record;
   } expect_t;
 
@@ -29,6 +30,7 @@ module prx_tb_model;
   int          frames;
   int          serial;
   bit          optional_mode;
+  longint      commit_cycle;
 
   // one frame in and the values between the stages
   logic [23:0] frame_in [32];
@@ -101,6 +103,7 @@ module prx_tb_model;
     unique_word = '0;
     channel_enable = '0;
     optional_mode = 1'b0;
+    commit_cycle = 0;
     records_raised = 0;
     serial = 0;
     for (int k = 0; k < 32; k++) begin
@@ -189,6 +192,7 @@ module prx_tb_model;
     entry.optional = optional_mode;
     entry.forbidden = 1'b0;
     entry.frame = serial;
+    entry.raised = commit_cycle;
     entry.record = {k[4:0], index, s[23:0]};
     expected[k].push_back(entry);
     records_raised++;

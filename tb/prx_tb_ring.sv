@@ -14,6 +14,8 @@ module prx_tb_ring (
   localparam int UPDATE = 1;
   localparam int POLL = 2;
 
+  localparam int REVISION = 1;
+
   // settings carried by every update
   logic [23:0]  threshold;
   logic [15:0]  unique_word;
@@ -138,11 +140,16 @@ module prx_tb_ring (
   function automatic int frames_dropped(input logic [151:0] s);
     return int'(s[76:61]);
   endfunction
+  function automatic int revision(input logic [151:0] s);
+    return int'(s[80:77]);
+  endfunction
 
   // checks that hold for every captured status
   task automatic check_status(input logic [151:0] s, input bit read_only);
-    if (s[151:77] != '0)
-      fail($sformatf("status bits 151:77 not zero: %h", s[151:77]));
+    if (revision(s) != REVISION)
+      fail($sformatf("revision %0d, %0d expected", revision(s), REVISION));
+    if (s[151:81] != '0)
+      fail($sformatf("status bits 151:81 not zero: %h", s[151:81]));
     if (update_count(s) != (updates & 255))
       fail($sformatf("update_count %0d, %0d updates sent", update_count(s), updates & 255));
     if (!dsp_pending(s) && applied_count(s) != (updates & 255))
@@ -291,13 +298,15 @@ module prx_tb_ring (
     send(1'b0, 1'b0, 0, '0);
   endtask
 
-  // Settings update of 77 shifts. It needs bits 151:77 of the segment at
+  // Settings update of 81 shifts. It needs bits 151:81 of the segment at
   // zero, as an update capture or zero shifts leave them, and moves those
   // zeros into read_only and cmd_valid while the settings fields come in.
+  // The revision in bits 80:77 must leave too, or its bit 0 would land in
+  // read_only.
   task automatic send_settings_short();
     logic [151:0] word;
     word = make_word(1'b0, 1'b0, 1'b0, 0, '0);
-    for (int i = 75; i < 152; i++) begin
+    for (int i = 71; i < 152; i++) begin
       step_kind.push_back(SHIFT);
       step_din.push_back(word[i]);
     end
