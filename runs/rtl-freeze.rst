@@ -99,6 +99,39 @@ The layout of route-4 and every run before it were built from the frozen RTL
 and do not contain the flag. Coverage, mutants, gate-level simulation and the
 rtl and crossing checks were not run on the changed RTL.
 
+Release 1.3 change
+------------------
+
+The second change after the freeze is commit 82fa6da, made for release 1.3's
+change request: the drop flag (record bit 58) is also set after a dropped
+partial frame, and ring status bits 80:77 read ``revision`` 1. Both are made
+in metal on release 1.2's layout (runs/metal-eco-1.rst), so the base layers
+are still built from release 1.2's RTL, which stays in eco/release-1.2/rtl
+for the four changed files (``diff eco/release-1.2/rtl/prx_events.sv
+rtl/prx_events.sv`` shows one of them).
+
+- ``prx_frame_input`` gives its ``frame_lost`` (the enable of the
+  ``frames_dropped`` counter) to the top level.
+- ``prx_events`` sets ``drop_pending`` on a lost record or a dropped frame,
+  and ``event_drops`` moves to a process of its own, unchanged.
+- ``prx_ring`` loads ``{revision, status}`` into the segment at an update.
+
+The change was reviewed before it was written (doc/design_review.rst, T1 to
+T7). The bench took the new rule and the new field, and its directed run
+``drop_flag`` fails on release 1.2's RTL and passes on release 1.3's:
+
+.. code-block:: text
+
+   BENCH ERROR 290230.2 ns drop_flag: record 00000000410001e4 has drop flag 0, 1 expected after the loss (clk_adc stop)
+   BENCH ERROR 583570.2 ns drop_flag: record 6000000041004de3 has drop flag 0, 1 expected after the loss (idle handshake)
+   BENCH ERROR 10894.6 ns ring: revision 0, 1 expected
+
+   294495.2 ns clk_adc stop: drop flags 1 and 0 on records 04000000410001e4 and 08000000410001e4
+   452855.5 ns records lost at a full FIFO: drop flags 1 and 0 on records 4c0000008e004dab and d80000008f004de3
+   588122.5 ns idle handshake: drop flags 1 and 0 on records 6400000041004de3 and a000000042004de3
+   drop_flag: drop flag: 21 records judged, 0 undecided (drop within the detector window of the write)
+   BENCH PASS
+
 Measured size
 -------------
 

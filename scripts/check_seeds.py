@@ -22,7 +22,7 @@ SUMMARY = ("test ", "stops within", "BENCH")
 
 def build(args, netlist, bench):
     if args.rtl:
-        design = args.rtl
+        design = args.rtl + [os.path.join(HERE, "scan_cells.v")]
     else:
         cells = os.path.join(args.work, "cells.v")
         check_scan.run(["yosys", "-q", "-p",

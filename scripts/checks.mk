@@ -49,8 +49,9 @@ check-clocks-faults:
 
 # The drop flag's directed run (+test=drop_flag) on release 1.3's RTL and on
 # the metal ECO's routed netlist, where it must pass, and on release 1.2's
-# RTL and routed netlist, where it must fail on the drop flag alone. The
-# sign-off's bench has no room for a thirteenth run.
+# RTL and routed netlist, where it must fail, with a record whose drop flag
+# is missing among its errors (the revision fails there too). The sign-off's
+# bench has no room for a thirteenth run.
 DROP_FLAG_WORK = $(CHECKS_WORK)/drop_flag
 .PHONY: check-drop-flag
 check-drop-flag:
