@@ -50,17 +50,17 @@ def build(args, netlist, bench):
     return os.path.join(args.work, "obj", f"V{bench['top']}")
 
 
-def simulate(args, binary, period, seed):
-    log = os.path.join(args.work, f"{args.test}.seed{seed}.log")
+def simulate(args, binary, period, test, seed):
+    log = os.path.join(args.work, f"{test}.seed{seed}.log")
     # The start state of flops and memories is drawn from the same number.
-    command = [binary, f"+test={args.test}", f"+seed={seed}", f"+period_ns={period}",
+    command = [binary, f"+test={test}", f"+seed={seed}", f"+period_ns={period}",
                "+verilator+rand+reset+2", f"+verilator+seed+{seed}"]
     started = time.time()
     with open(log, "w") as handle:
         status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT).returncode
     with open(log) as handle:
         lines = handle.read().splitlines()
-    return seed, status, lines, time.time() - started, log
+    return test, seed, status, lines, time.time() - started, log
 
 
 def main():
@@ -71,7 +71,7 @@ def main():
     parser.add_argument("--bench-root", default=ROOT,
                         help="folder holding the bench's files, such as a checkout of the netlist's commit")
     parser.add_argument("--work", default="build/checks/seeds")
-    parser.add_argument("--test", default="stop_restart")
+    parser.add_argument("--test", nargs="+", default=["stop_restart"], help="bench runs, one build for all")
     parser.add_argument("--seeds", type=int, nargs="+", default=[2, 3])
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
@@ -93,20 +93,21 @@ def main():
             print(f"seeds: netlist {netlist}, bench from {os.path.abspath(args.bench_root)}")
         binary = build(args, netlist, design["bench"])
 
-        with ThreadPoolExecutor(max_workers=min(args.jobs, len(args.seeds))) as pool:
-            outcomes = list(pool.map(lambda seed: simulate(args, binary, period, seed), args.seeds))
-        for seed, status, lines, seconds, log in outcomes:
-            print(f"seeds: {args.test} seed {seed}, {seconds:.0f} s, {log}")
+        runs = [(test, seed) for test in args.test for seed in args.seeds]
+        with ThreadPoolExecutor(max_workers=min(args.jobs, len(runs))) as pool:
+            outcomes = list(pool.map(lambda run: simulate(args, binary, period, *run), runs))
+        for test, seed, status, lines, seconds, log in outcomes:
+            print(f"seeds: {test} seed {seed}, {seconds:.0f} s, {log}")
             for line in lines:
-                if line.startswith(SUMMARY) or f"{args.test}:" in line:
+                if line.startswith(SUMMARY) or f"{test}:" in line:
                     print(f"    {line}")
             ending = [line for line in lines if line.strip() and not line.startswith("- ")]
             if status != 0:
-                failures.append(f"{args.test} seed {seed}: the simulation stopped with exit {status}")
+                failures.append(f"{test} seed {seed}: the simulation stopped with exit {status}")
             if not ending or ending[-1] != "BENCH PASS":
-                failures.append(f"{args.test} seed {seed}: does not end in BENCH PASS")
+                failures.append(f"{test} seed {seed}: does not end in BENCH PASS")
             if any("BENCH FAIL" in line or "BENCH ERROR" in line or "%Error" in line for line in lines):
-                failures.append(f"{args.test} seed {seed}: the bench reports errors")
+                failures.append(f"{test} seed {seed}: the bench reports errors")
     except (check_scan.CheckError, OSError, ValueError, KeyError) as error:
         failures.append(str(error))
 

@@ -50,14 +50,15 @@ check-clocks-faults:
 # The drop flag's directed run (+test=drop_flag) on release 1.3's RTL and on
 # the metal ECO's routed netlist, where it must pass, and on release 1.2's
 # RTL and routed netlist, where it must fail, with a record whose drop flag
-# is missing among its errors (the revision fails there too). The sign-off's
-# bench has no room for a thirteenth run.
+# is missing among its errors (the revision fails there too). The drop_write
+# run sweeps a drop across a record's write and runs on release 1.3 only.
+# The sign-off's bench has no room for either run.
 DROP_FLAG_WORK = $(CHECKS_WORK)/drop_flag
 .PHONY: check-drop-flag
 check-drop-flag:
-	python3 scripts/check_seeds.py --rtl $(sort $(wildcard rtl/*.sv)) --test drop_flag --seeds 1 \
+	python3 scripts/check_seeds.py --rtl $(sort $(wildcard rtl/*.sv)) --test drop_flag drop_write --seeds 1 \
 		--work $(DROP_FLAG_WORK)/rtl_1_3
-	python3 scripts/check_seeds.py --results $(METAL_RESULTS) --test drop_flag --seeds 1 \
+	python3 scripts/check_seeds.py --results $(METAL_RESULTS) --test drop_flag drop_write --seeds 1 \
 		--work $(DROP_FLAG_WORK)/netlist_1_3
 	@mkdir -p $(DROP_FLAG_WORK)
 	@for run in rtl netlist; do \

@@ -1678,6 +1678,122 @@ module porthole_rx_tb;
                      flags_undecided));
   endtask
 
+  // The 32 records of an impulse's flush are written channel by channel,
+  // 3 cycles apart within a group of four and 9 cycles between groups. The
+  // second drop is placed from 630 cycles after the flush commit, in the
+  // middle of a frame, where seed 1 found it among the writes of channels 14
+  // to 17. Each step costs 72 frames, because a restart needs a full history
+  // before the next impulse's peaks are pending.
+  localparam int SWEEP_FROM = 630;
+  localparam int SWEEP_STEPS = 16;
+
+  // A loss in the cycle of a write, swept one clk_dsp cycle at a time. Each
+  // attempt flushes an impulse's peaks with an idle request inside a frame
+  // and drops the next frame with a second one while their records are
+  // written. After the second drop exactly one of the 31 records that follow
+  // the first must carry the flag.
+  task automatic run_drop_write();
+    int          cycles;
+    int          raised;
+    int          frames;
+    int          from;
+    int          channel;
+    int          flagged;
+    int          first_channel;
+    int          last_channel;
+    longint      flushed;
+    logic [151:0] status;
+    power_up(1'b1);
+    configure(24'd200, WORD, 32'hffff_ffff, 4'd0);
+    load_filter(1, 32767);
+    u_ring.send_settings();
+    u_adc.use_case = 1'b0;
+    u_adc.burst_word = WORD;
+    u_adc.noise = 0;
+    first_channel = -1;
+    last_channel = -1;
+    start_stream();
+
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      // impulse peaks pending after a full history
+      u_adc.burst_count = 0;
+      u_adc.add_burst(32, u_adc.next_index / 32 + 2, 2000);
+      wait_index(u_adc.next_index + 32 * 70);
+
+      // first drop, the flush frame follows it
+      wait_frame_position(6, 10);
+      drop_frame("idle handshake");
+      idle_raise();
+      u_adc.streaming = 1'b0;
+      idle_wait_ack(cycles);
+      wait_dsp(64);
+      idle_leave();
+      raised = u_model.channel_raised[31];
+      u_adc.resume(0);
+      start_stream();
+      frames = 0;
+      while (u_model.channel_raised[31] == raised && frames < 4) begin
+        @(u_adc.frame_done);
+        #0.1;
+        frames++;
+      end
+      if (u_model.channel_raised[31] == raised)
+        fail("bench: the impulse's peaks were not flushed after the idle handshake");
+      flushed = last_commit_cycle;
+      from = record_log.size();
+
+      // second drop, one cycle later in every attempt
+      while (dsp_cycles < flushed + SWEEP_FROM + step - 1)
+        @(posedge clk_dsp);
+      if (!u_adc.frame_open)
+        fail("bench: no frame open at the second idle request");
+      drop_frame("idle handshake");
+      idle_raise();
+      u_adc.streaming = 1'b0;
+      idle_wait_ack(cycles);
+      wait_dsp(64);
+      idle_leave();
+      wait_dsp(200);
+      take_records();
+
+      // the flag of the first drop on the first record, the second on one more
+      if (record_log.size() != from + 32) begin
+        fail($sformatf("%0d records after the flush, 32 expected", record_log.size() - from));
+      end else begin
+        if (!record_log[from][58])
+          fail($sformatf("record %h, the first after an idle handshake inside a frame, has drop flag 0",
+                         record_log[from]));
+        flagged = 0;
+        channel = -1;
+        for (int i = from + 1; i < from + 32; i++)
+          if (record_log[i][58]) begin
+            flagged++;
+            if (channel < 0)
+              channel = int'(record_log[i][63:59]);
+          end
+        $display("%0t drop_write: idle_req %0d cycles after the flush commit, %0d of 31 records flagged%s",
+                 $realtime, SWEEP_FROM + step, flagged,
+                 (channel < 0) ? "" : $sformatf(", first in channel %0d", channel));
+        if (flagged != 1)
+          fail($sformatf("%0d of the 31 records written around a drop %0d cycles after the flush commit have the drop flag, exactly 1 expected",
+                         flagged, SWEEP_FROM + step));
+        if (first_channel < 0)
+          first_channel = channel;
+        last_channel = channel;
+      end
+      u_adc.resume(0);
+      start_stream();
+    end
+
+    stop_stream();
+    drain(20000);
+    check_complete("drop_write");
+    check_counts("drop_write", status);
+    if (first_channel == last_channel)
+      fail($sformatf("bench: the drop never moved past a write (flag in channel %0d throughout)",
+                     first_channel));
+  endtask
+
   // Counted from the clk_adc edge that captures a frame's last sample, the
   // frame before it enters the derotator after about 243 clk_dsp cycles and
   // its last channel sample leaves the staging buffers after about 388.
@@ -2121,6 +2237,7 @@ module porthole_rx_tb;
       "ring": run_ring();
       "restart": run_restart();
       "drop_flag": run_drop_flag();
+      "drop_write": run_drop_write();
       "reset_dsp": run_reset_dsp();
       "reset_adc": run_reset_adc();
       "reset_sys": run_reset_sys();
