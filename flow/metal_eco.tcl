@@ -118,6 +118,9 @@ proc reconnect {iterm net} {
   puts $::metal_report "  made  $pin to [$net getName]"
 }
 
+# A gate left without loads is cut from its net, and its inputs go to the
+# nearest spare tie net with room, so that it leaks as a spare does and its
+# input nets keep their fanout.
 proc drop_unloaded {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -127,10 +130,37 @@ proc drop_unloaded {net} {
   }
   if {$loads == 0 && [llength [$net getBTerms]] == 0} {
     set driver [driver_of $net]
-    puts $::metal_report "  open  [[$driver getInst] getName]/[[$driver getMTerm] getName], [$net getName] removed"
+    set gate [$driver getInst]
+    puts $::metal_report "  open  [$gate getName]/[[$driver getMTerm] getName], [$net getName] removed"
     $driver disconnect
     odb::dbNet_destroy $net
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        reconnect $iterm [nearest_tie $gate]
+      }
+    }
   }
+}
+
+proc nearest_tie {inst} {
+  lassign [location $inst] x y
+  set best ""
+  set best_distance ""
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match spare_*_tie*_net [$net getName]] || [llength [$net getITerms]] > $::max_fanout} {
+      continue
+    }
+    lassign [location [[driver_of $net] getInst]] tie_x tie_y
+    set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 990 "no spare tie net with room near [$inst getName]"
+  }
+  return $best
 }
 
 proc use_spare {spare function} {
@@ -138,6 +168,9 @@ proc use_spare {spare function} {
   puts $::metal_report "spare [$spare getName] ([[$spare getMaster] getName]) at ([microns $x], [microns $y]) um: $function"
   $spare setDoNotTouch 0
 }
+
+# The SDC's set_max_fanout, which every net that gains a load must keep
+set ::max_fanout 8
 
 global_route -start_incremental
 
@@ -184,8 +217,10 @@ $spare setDoNotTouch 1
 # Revision
 # Bit 77 of the segment loads the revision's bit 0 at an update and shifts
 # otherwise. It loaded 0 from a nor2b of ring_update and bit 78. A spare mux2
-# selected by ring_update with ring_update on its A1 gives
-# ring_update or bit 78. Bits 80:78 keep loading 0.
+# selected by ring_update, with its A1 left on the group's tie-high net,
+# gives ring_update or bit 78. The ring_update buffer already drives the
+# SDC's fanout of 8, so the nor2b's input leaves that net as the mux's select
+# joins it. Bits 80:78 keep loading 0.
 set bit [find_one {u_ring.segment\[77\]*}]
 set bit_logic [[driver_of [[$bit findITerm D] getNet]] getInst]
 expect_master $bit_logic sg13g2_nor2b_*
@@ -199,10 +234,12 @@ if {![string match {u_ring.segment\[78\]*} [string map {\\ ""} [$next_driver get
 lassign [location $bit] x y
 set spare [free_spare mux2 $x $y]
 use_spare $spare "segment bit 77 load, ring_update ? 1 : bit 78"
+if {![string match spare_*_tiehi_*_net [[[$spare findITerm A1] getNet] getName]]} {
+  utl::error FLW 991 "[$spare getName]/A1 is not on a tie-high net"
+}
 set old_load [[$bit findITerm D] getNet]
 set revision [odb::dbNet_create $block eco_metal_revision_0]
 reconnect [$spare findITerm A0] $next_bit
-reconnect [$spare findITerm A1] $update
 reconnect [$spare findITerm S] $update
 reconnect [$spare findITerm X] $revision
 reconnect [$bit findITerm D] $revision
@@ -216,6 +253,10 @@ foreach name [dict keys $::metal_touched] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     continue
+  }
+  set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]]
+  if {$loads > $::max_fanout} {
+    utl::error FLW 992 "$name drives $loads loads after the patch, more than $::max_fanout"
   }
   lappend rerouted $name
   set wire [$net getWire]

@@ -32,7 +32,7 @@ foreach inst [[ord::get_db_block] getInsts] {
       continue
     }
     foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
+      if {[$driver isOutputSignal] && ![string match spare_*_tie* [[$driver getInst] getName]]} {
         lappend drivers [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
       }
     }
