@@ -56,18 +56,29 @@ check-clocks-faults:
 DROP_FLAG_WORK = $(CHECKS_WORK)/drop_flag
 .PHONY: check-drop-flag
 check-drop-flag:
-	python3 scripts/check_seeds.py --rtl $(sort $(wildcard rtl/*.sv)) --test drop_flag drop_write --seeds 1 \
-		--work $(DROP_FLAG_WORK)/rtl_1_3
-	python3 scripts/check_seeds.py --results $(METAL_RESULTS) --test drop_flag drop_write --seeds 1 \
-		--work $(DROP_FLAG_WORK)/netlist_1_3
 	@mkdir -p $(DROP_FLAG_WORK)
-	@for run in rtl netlist; do \
-		if [ $$run = rtl ]; then source="--rtl $(BASE_VERILOG)"; else source="--results $(ECO_RESULTS)"; fi; \
-		python3 scripts/check_seeds.py $$source --test drop_flag --seeds 1 \
-			--work $(DROP_FLAG_WORK)/$${run}_1_2 > $(DROP_FLAG_WORK)/$${run}_1_2.log 2>&1; \
-		grep -E "drop_flag:|BENCH|FAIL" $(DROP_FLAG_WORK)/$${run}_1_2.log | head -n 12; \
-		grep -q "does not end in BENCH PASS" $(DROP_FLAG_WORK)/$${run}_1_2.log && \
-		grep -q "has drop flag 0, 1 expected" $(DROP_FLAG_WORK)/$${run}_1_2.log || \
-			{ echo "drop flag: the run did not fail on release 1.2's $$run as it should"; exit 1; }; \
-		echo "drop flag: release 1.2's $$run fails the run, as it should"; \
-	done
+	@python3 scripts/check_seeds.py --rtl $(sort $(wildcard rtl/*.sv)) --test drop_flag drop_write --seeds 1 \
+		--work $(DROP_FLAG_WORK)/rtl_1_3 > $(DROP_FLAG_WORK)/rtl_1_3.log 2>&1 & \
+	python3 scripts/check_seeds.py --results $(METAL_RESULTS) --test drop_flag drop_write --seeds 1 \
+		--work $(DROP_FLAG_WORK)/netlist_1_3 > $(DROP_FLAG_WORK)/netlist_1_3.log 2>&1 & \
+	python3 scripts/check_seeds.py --rtl $(BASE_VERILOG) --test drop_flag --seeds 1 \
+		--work $(DROP_FLAG_WORK)/rtl_1_2 > $(DROP_FLAG_WORK)/rtl_1_2.log 2>&1 & \
+	python3 scripts/check_seeds.py --results $(ECO_RESULTS) --test drop_flag --seeds 1 \
+		--work $(DROP_FLAG_WORK)/netlist_1_2 > $(DROP_FLAG_WORK)/netlist_1_2.log 2>&1 & \
+	wait; \
+	status=0; \
+	for run in rtl_1_3 netlist_1_3; do \
+		grep -E "^seeds:|drop_flag:|drop_write:|BENCH" $(DROP_FLAG_WORK)/$$run.log | tail -n 14; \
+		tail -n 1 $(DROP_FLAG_WORK)/$$run.log | grep -qx "SEEDS PASS" || \
+			{ echo "drop flag: release 1.3's $$run fails"; status=1; }; \
+	done; \
+	for run in rtl_1_2 netlist_1_2; do \
+		grep -E "drop_flag:|BENCH FAIL" $(DROP_FLAG_WORK)/$$run.log | grep -v revision | head -n 6; \
+		if grep -q "does not end in BENCH PASS" $(DROP_FLAG_WORK)/$$run.log && \
+			grep -q "has drop flag 0, 1 expected" $(DROP_FLAG_WORK)/$$run.log; then \
+			echo "drop flag: release 1.2's $$run fails the run, as it should"; \
+		else \
+			echo "drop flag: the run did not fail on release 1.2's $$run as it should"; status=1; \
+		fi; \
+	done; \
+	exit $$status
