@@ -221,8 +221,10 @@ RTL and on the planned change.
        carry the flag.
      - serious
      - The bench judges the flag in a window and counts the records that it
-       cannot decide; every other record must match the rule exactly.
-     - stop_restart, drop_flag
+       cannot decide; every other record must match the rule exactly. A
+       further run sweeps a drop across the writes of a flush, one cycle at
+       a time, and counts the flags.
+     - stop_restart, drop_flag, drop_write
    * - T5
      - With the ADC running, an idle handshake drops a partial frame about
        97% of the time, so the first record of nearly every pass is flagged.

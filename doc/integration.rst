@@ -9,18 +9,21 @@ clocks, how to program it, and what the supply, power and timing figures
 assume. The behaviour itself is in :doc:`specification` and the ports in
 :doc:`interface`.
 
-Unless another run is named, the figures come from route-8, the layout of
-release 1.2: ``make signoff`` on a clean clone of commit 8edae5f (RTL of
-6fb0c81), whose sign-off run of the ECO's database passed. ``make views``
-builds the views from that database, the one signed off, which is the hold
-ECO's (14 delay cells at the SRAM inputs, no cell of the flow's database
-moved).
+Unless another run is named, the figures come from release 1.3: ``make
+signoff`` on a clean clone of commit a15e362, whose sign-off run of the
+metal ECO's database passed. Its layout is route-8, release 1.2's, with the
+hold ECO (14 delay cells at the SRAM inputs) and release 1.3's metal ECO
+(two spare cells rewired, no cell added or moved), so every figure that the
+metal ECO does not touch is release 1.2's. ``make views`` builds the views
+from the metal ECO's database, the one signed off. Its LEF abstract is
+release 1.2's, byte for byte, so a chip floorplan built on release 1.2's
+abstract needs no change. The netlist, SPEF, Liberty and SDC are new.
 
 Hand-off views
 --------------
 
-``make views`` writes every view from the ECO's final database into the
-``views`` folder of the ECO variant's results.
+``make views`` writes every view from the metal ECO's final database into
+the ``views`` folder of that variant's results.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +50,38 @@ Hand-off views
 
 The timing models cover function mode only. Scan shift is timed on the
 netlist with the shift SDC.
+
+Masks of release 1.3
+--------------------
+
+Release 1.3 changes metal and vias only. ``make check-masks`` compares its
+GDS with release 1.2's by an XOR on every layer. The masks to be cut again
+are these nine, and every other layer, from the wells and diffusion up to
+the contacts, and TopVia1 and TopMetal1 above, is unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer (GDS)
+     - Area changed (um2)
+   * - Metal1 (8/0)
+     - 0.034
+   * - Via1 (19/0)
+     - 0.266
+   * - Metal2 (10/0)
+     - 69.962
+   * - Via2 (29/0)
+     - 2.326
+   * - Metal3 (30/0)
+     - 108.837
+   * - Via3 (49/0)
+     - 0.650
+   * - Metal4 (50/0)
+     - 97.215
+   * - Via4 (66/0)
+     - 0.361
+   * - Metal5 (67/0)
+     - 181.250
 
 Pins
 ----

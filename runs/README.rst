@@ -167,6 +167,33 @@ its hold equalled function mode's. DRC is the router's count.
      - 0
      - 1,120,414
      - 54.1%
+   * - :doc:`metal-eco-1`
+     - metal ECO on route-8's hold ECO, logic checks
+     - 2.367 (new paths)
+     - 0.000
+     - 0.298 (new paths)
+     - 0
+     - 0
+     - 1,120,414
+     - 54.1%
+   * - :doc:`metal-eco-2`
+     - metal ECO, whole sign-off, electrical failed (fanout 10)
+     - 0.638
+     - 0.000
+     - 0.021
+     - 0
+     - 0
+     - 1,120,414
+     - 54.1%
+   * - release 1.3 (:doc:`release-1.3`)
+     - metal ECO, whole sign-off
+     - 0.638
+     - 0.000
+     - 0.021
+     - 0
+     - 0
+     - 1,120,414
+     - 54.1%
 
 Cell area counts every standard cell, and utilization adds the 623,167 um2 of
 macros over the 3,220,567 um2 core. place-1 and place-2 ran on the RTL while
@@ -181,5 +208,7 @@ that of route-8 (release 1.2), with the clock nets' wiring. eco-1 is route-6 reb
 clean clone and repaired by the hold ECO on its routed database, so its
 detailed routing ran only for the ECO's nets. route-7 and route-8 ran on
 the same RTL with the sized clock trees, spare cells and, in route-8, the
-SRAM read registers at their pins. The stop-restart results are in
-:doc:`stop-restart`.
+SRAM read registers at their pins. metal-eco-1, metal-eco-2 and release
+1.3 keep route-8's cells and change only wires, so their area is route-8's;
+``routed_base_eco_metal.png`` is release 1.3's layout. The stop-restart
+results are in :doc:`stop-restart`.

@@ -55,7 +55,9 @@ the free spare of each kind nearest to the flop that it feeds. Its report
    wires of nets with a rule back as written: 154, changed by the router: 0
 
 The old inverter still drives two other loads, so only the nor2b is left
-open, as a spare's output is. The ring segment sits in band 2 at x = 1,080 um,
+open, as a spare's output is. The mux's second ring_update pin took that
+buffer to 10 loads, over the SDC's 8, which the first whole sign-off run
+found (runs/metal-eco-2.rst) and the stage now avoids. The ring segment sits in band 2 at x = 1,080 um,
 so its mux2 is 150 um from the flop. The drop flag's nand2 is 90 um from the
 a21o, but 530 um from ``record_lost_n``'s buf_1 driver, which now sees
 124 fF and a 0.785 ns edge at the slow corner. That is under the Liberty's

@@ -33,3 +33,20 @@ porthole_rx_eco,setup_slack_ns,0.639978
 porthole_rx_eco,synth_cells,105915
 porthole_rx_eco,timed_endpoints,44358
 porthole_rx_eco,wire_length_um,3.15929e+06
+porthole_rx_metal,bench_cycles,690796
+porthole_rx_metal,bench_frame_cycles,263
+porthole_rx_metal,bench_stream_end_ns,4.90384e+06
+porthole_rx_metal,bench_stream_start_ns,4.25936e+06
+porthole_rx_metal,cell_area_um2,1.12041e+06
+porthole_rx_metal,core_area_um2,3.22057e+06
+porthole_rx_metal,die_area_um2,3.30119e+06
+porthole_rx_metal,excepted_endpoints,4454
+porthole_rx_metal,exceptions,40
+porthole_rx_metal,hold_slack_ns,0.020939
+porthole_rx_metal,max_delays_ns,7
+porthole_rx_metal,period_ns,7.143
+porthole_rx_metal,power_mw,75.5038
+porthole_rx_metal,setup_slack_ns,0.637842
+porthole_rx_metal,synth_cells,106107
+porthole_rx_metal,timed_endpoints,44358
+porthole_rx_metal,wire_length_um,3.16012e+06

@@ -216,6 +216,45 @@ netlist with stimulus seed 1. ``make check-seeds`` on the routed netlist:
      - 16, 11, 13, 16
      - 0
 
+Release 1.3
+-----------
+
+``make signoff`` of release 1.3 (a15e362) passed sign-off's bench and gatesim
+checks, with the stop_restart runs on the RTL, the synthesized netlist and
+the patched routed netlist, stimulus seed 1. From this release every run
+also judges bit 58 of every record by the new drop rule, and counts the
+records whose write falls too near a loss to decide (none in these runs).
+``make check-seeds`` on the patched routed netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stimulus seed
+     - 64 stops within (clk_dsp cycles)
+     - Frames committed, dropped
+     - Records received and raised
+     - Records judged for bit 58, undecided
+     - Stops with work in flight (dsp, adc, sys, ring)
+     - Errors
+   * - 2
+     - 24,731
+     - 170, 3
+     - 51, 51
+     - 51, 0
+     - 16, 11, 13, 16
+     - 0
+   * - 3
+     - 24,771
+     - 173, 3
+     - 51, 51
+     - 51, 0
+     - 16, 11, 13, 16
+     - 0
+
+The stimulus is release 1.2's, so the stops and frames are the same. The
+three partial frames dropped in each run now flag the first record written
+after them.
+
 Not covered
 -----------
 

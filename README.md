@@ -9,106 +9,125 @@ burst as a 64-bit event record on an AXI4-Stream port. It is one flat block,
 `porthole_rx`, on IHP SG13G2 at 140 MHz, with nine SRAM macros and four clocks
 (clk_dsp, clk_adc, clk_sys, clk_ring) in two modes (func, shift).
 
-![routed layout](runs/routed_base_eco.png)
+![routed layout](runs/routed_base_eco_metal.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and ring registers are in [doc/interface.rst](doc/interface.rst), and the
 review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
-## Status: Release 1.2
+## Status: Release 1.3
 
-Release 1.2 is commit 8edae5f (RTL of commit 6fb0c81, unchanged since
-release 1.0; the testbench and its cases are the locked copies, unchanged).
-It is release 1.1's design with the clock trees sized to their loads, which
-takes the workload power from 93.7 to 75.5 mW, with spare cells for
-metal-only changes, the SRAM read registers at their macro pins, and the
-hand-off views built from the signed-off database. `make signoff` on a
-clean clone of it with an empty build folder built route-8, the ECO stage
-repaired it, and the sign-off run of the ECO's configuration gave **SIGNOFF
-PASS** (29 checks passed, frozen and the power goal among them; lock,
-rebuilt, levels, faults and record not applicable). The project's own
-checks passed on the ECO's database: floorplan, scan shift through all
-eight chains, four-state reset, clock insertion and skew, reset release
-for all four resets, the ECO's 30 ps at the SRAM inputs, and stop_restart
-with stimulus seeds 2 and 3. `make views` built and read back every view.
-`signoff run signoff/porthole_rx_eco.toml --release` on the same database
-gave **SIGNOFF PASS** (30 checks, record among them; runs/release-1.2.rst). The figures below come from
-that `make signoff` (route-8; runs/release-1.2.rst, runs/signoff.csv)
-unless another source is named.
+Release 1.3 is commit a15e362: release 1.2's layout with two functional
+changes made in metal and vias alone, using two of release 1.2's spare
+cells (runs/release-1.3.rst, runs/metal-eco-1.rst, runs/metal-eco-2.rst).
+
+- The drop flag (record bit 58) is also set on the first record written
+  after a partial frame was dropped, not only after a lost record.
+- Ring status bits 80:77 read `revision` = 1 (0 in releases 1.0 to 1.2).
+
+The RTL of release 1.3 is rtl/ (commit 82fa6da). The base layers are still
+built from release 1.2's RTL, whose four changed files stay in
+eco/release-1.2/rtl. `make signoff` on a clean clone with an empty build
+folder rebuilt release 1.2's signed-off database exactly (the same DEF and
+netlist as release 1.2's own run, `make check-base`), patched it with
+`make metal-eco`, and the sign-off run of signoff/porthole_rx_metal.toml
+gave **SIGNOFF PASS** (30 checks passed, frozen, equiv, rtl, faults and the
+goals among them; lock, rebuilt, levels and record not applicable). The
+top-level `make` of that run was stopped by mistake during the hold ECO,
+which ran on to its end, and the recipe's remaining steps then ran in the
+same clone, in order, from a script (runs/release-1.3.rst).
+`signoff run signoff/porthole_rx_metal.toml --release` on the same database
+gave **SIGNOFF PASS** (31 checks, record among them). That configuration includes release 1.2's and adds a
+`[frozen]` table against release 1.2's database (ports, pins, pin order,
+outline, base layers, clock tree, TopMetal1 and TopVia1 kept; no cell added,
+removed, moved or resized), and proves the patched netlist against release
+1.3's RTL and its synthesis. The project's own checks passed on the patched
+database. The figures below come from that run unless another source is
+named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Workload power, typical corner | at most 80 mW (the project's goal, 15% under release 1.1) | 75.5 mW (release 1.1: 93.7): clock trees 16.2, flip-flops 31.2, macros 21.8, other logic 6.3 | sign-off power check and goals |
-| clk_dsp period, slow corner with OCV | 7.143 ns, setup and hold slack >= 0 | setup +0.640 ns (slow), hold +0.021 ns (fast), function mode; shift +2.733 and +0.021 ns | sign-off slack check |
-| Hold at the SRAM inputs (ECO target) | at least 30 ps at the fast corner, both modes | 60.0 ps worst of 841 inputs, 14 delay cells for 20 inputs | make eco (scripts/check_eco.py) |
-| ECO against the flow's database | ports, pins, pin order, outline, clock tree, placement and logic kept | all kept; 14 cells added, 0 removed, resized or moved, 34 nets rerouted; the 154 clock nets with a rule keep their wires as first written | sign-off frozen check, make eco |
+| Drop flag and revision (release 1.3's change) | drop_flag fails on release 1.2, both runs pass on 1.3 | drop_flag fails on release 1.2's RTL and routed netlist (flag 0 after a clk_adc stop and an idle handshake, revision 0); drop_flag and drop_write pass on release 1.3's RTL and routed netlist | make check-drop-flag |
+| Metal ECO against release 1.2's database | ports, pins, pin order, outline, base layers, clock tree, TopMetal1 and TopVia1 kept; no cell added, removed, moved or resized | all kept, 0 cells added, removed, moved or resized, 12 nets rerouted; the 154 clock nets with a rule keep their wires as written | sign-off frozen check and goals |
+| Equivalence | patched netlist equal to release 1.3's RTL and its synthesis | 9,910 registers' next states proved against the synthesis; rtl check passes; a wrong patch (one spare input on the wrong net) fails equiv | sign-off equiv, rtl and faults checks |
+| Masks | metal and via layers only | Metal1 to Metal5 and Via1 to Via4 change; every layer below Metal1, Cont, TopVia1 and TopMetal1 unchanged | make check-masks |
+| Workload power, typical corner | at most 80 mW | 75.5 mW (release 1.2: 75.5): clock trees 16.2, flip-flops 31.2, macros 21.8, other logic 6.3 | sign-off power check and goals |
+| clk_dsp period, slow corner with OCV | 7.143 ns, setup and hold slack >= 0 | setup +0.638 ns (slow), hold +0.021 ns (fast), function mode; shift +2.733 and +0.021 ns; the patched paths +0.976 ns setup and +0.186 ns hold at worst | sign-off slack check, make metal-eco |
+| Hold at the SRAM inputs (ECO target) | at least 30 ps at the fast corner, both modes | 60.0 ps worst of 841 inputs, each input as in release 1.2 | make metal-eco (scripts/check_eco.py) |
 | Frame cycles | at most 270 | 263 | bench workload run |
 | Floorplan | 1.6:1 at 52% | 2,298.24 x 1,436.40 um die, 1.600:1; 52.0% placed, 54.1% routed | check_floorplan, sign-off goals |
-| Pins | north edge, neighbours' order | all 122 on the north edge in order, Metal4 | check_floorplan, make views, sign-off frozen check |
+| Pins | north edge, neighbours' order | all 122 on the north edge in order, Metal4; LEF abstract equal to release 1.2's | check_floorplan, make views, make compare-lef, sign-off frozen check |
 | Layers | signals Metal2 to Metal5, grid on TopMetal1 | met; routing, antenna, grid, DRC (0) and LVS pass | sign-off |
-| Clock insertion delay | at most 2.7 ns | clk_dsp 2.245 ns; clk_adc 1.327, clk_sys 0.694, clk_ring 1.806 (slow corner, both modes) | make check-clocks |
-| Clock skew | 0.6 ns clk_dsp, 0.8 ns others | clk_dsp 0.331 ns; clk_adc 0.206, clk_sys 0.027, clk_ring 0.301 | make check-clocks |
+| Clock insertion delay | at most 2.7 ns | clk_dsp 2.245 ns; clk_adc 1.327, clk_sys 0.694, clk_ring 1.806 (slow corner, both modes), as in release 1.2 | make check-clocks |
+| Clock skew | 0.6 ns clk_dsp, 0.8 ns others | clk_dsp 0.331 ns; clk_adc 0.206, clk_sys 0.027, clk_ring 0.301, as in release 1.2 | make check-clocks |
 | Clock edges | 150 ps at every clock pin (typical corner) | worst 115.2 ps | sign-off clocks check |
-| Slew, capacitance, fanout | Liberty's limits | no pin over | sign-off electrical check |
+| Slew, capacitance, fanout | Liberty's limits, fanout 8 | no pin over | sign-off electrical check |
 | Resets | recovery and removal met, release in one cycle | met in both modes at both corners; each release reaches its whole domain within one period | sign-off slack check, make check-clocks |
 | I/O budgets | per the locked limits | sdc, constrained and exceptions checks pass; port skew 0.125 ns | sign-off |
 | Static IR drop | 3% per rail | 0.07% (0.89 mV), fed over the TopMetal1 pin shapes | sign-off ir check |
-| Stop-restart | zero errors, RTL and routed netlist | zero errors on every clock, stimulus seeds 1 to 3 (runs/stop-restart.rst has the run's design) | bench, gatesim, make check-seeds |
-| Coverage | 90% lines and branches | 99.5% lines, 98.5% branches | sign-off coverage check |
+| Stop-restart | zero errors, RTL and routed netlist | zero errors on every clock, stimulus seeds 1 to 3, with bit 58 of every record judged by the new rule (seed 1: 49 judged, 0 undecided) | bench, gatesim, make check-seeds |
+| Coverage | 90% lines and branches | 99.5% lines, 98.7% branches | sign-off coverage check |
 | Mutants | 85% of 30, 70% of 20 | 90% and 85%; six survivors analysed in tb/README.rst | sign-off mutants check |
 
-What changed from release 1.1 (runs/power-1.rst, runs/cts-5.rst,
-runs/route-7.rst, runs/release-1.2.rst):
+What changed from release 1.2:
 
-- Every clock buffer is sized for its load after the tree is built
-  (`flow/clock_sizing.tcl`): the smallest drive that holds a 130 ps edge at
-  the slow corner, buf_8 at least above the leaves to keep the insertion
-  delay, from the leaves up. The tree balance uses buf_2, and a clock
-  gate's output gets a buffer sized for its load. At global route, clock
-  buffers whose loads see over 150 ps on the router's wires move up one
-  size. The clock trees went from 34.3 to 16.2 mW.
-- 572 spare cells in 44 groups across the bands and the trunk channel,
-  off the scan chains, with their flops clocked and held in reset
-  (doc/floorplan.rst, Spare cells).
-- The 444 SRAM read registers are placed at their A_DOUT pins, within
-  21 um (doc/floorplan.rst, SRAM read registers).
-- The ECO stage gives each group of nearby SRAM inputs its own delay cell
-  and puts the clock nets' wires back as first written, so they keep their
-  rule's marks. `make views` builds from the ECO's database.
-- Sign-off's configuration carries the power goal of 80 mW.
+- RTL: `frame_lost` sets the drop flag beside a lost record, and the ring
+  loads `revision` above the status (runs/rtl-freeze.rst).
+- Layout: a spare nand2 drives the drop flag's set term from the lost-record
+  and dropped-frame nets, and a spare mux2 loads 1 into status bit 77 at an
+  update. The old nor2b of bit 77 is cut loose and tied. 12 nets are routed
+  again; no cell, fill cell or clock wire moved. The masks to be cut again
+  are Metal1 to Metal5 and Via1 to Via4 (`make check-masks`); every layer
+  below Metal1, the contacts, TopVia1 and TopMetal1 are unchanged.
+- Bench: every run judges bit 58 by the new rule (records that it cannot
+  decide are counted), the ring monitor checks the revision, and two runs
+  outside sign-off's twelve, `drop_flag` and `drop_write`, fail on release
+  1.2 and pass on 1.3 (`make check-drop-flag`).
+- The hand-off views come from the patched database; the LEF abstract equals
+  release 1.2's (`make compare-lef`).
 
-Closed: everything listed as closed for release 1.1, and in this release
-the power goal, spare cells, the read registers at the macro pins, the
-views of the signed-off database, and the clock nets' rule marks after the
-ECO.
+Closed: everything closed for release 1.2, and the change request of
+release 1.3 in metal, with the review of the change (doc/design_review.rst,
+T1 to T7).
 
 Open, none of them a sign-off item (signoff/pending is empty):
 
-- Register clock gating is not done. The RTL workload shows 120 groups of
-  16 bits or more loading in under 30% of cycles (up to 8.7 mW), but gates
-  added by synthesis took clk_dsp's insertion to 3.6 ns and its skew to
-  1.05 ns before routing; they need gates at the leaves (runs/cts-5.rst).
-- The router's reader still turns wires that extraction rewrites into
-  diagonal segments (DRT-1010); the flow does not extract in a session that
-  routes (runs/eco-1.rst).
-- While the ECO routes, the clock rules keep each layer's own spacing, so a
-  new wire may pass a clock wire closer than the trees' double spacing.
-- Two surviving mutants have no test that the specification backs
-  (tb/README.rst). The stop_restart run charges an error to the clock whose
-  stop came last, which is not always its cause, and the twelve bench runs
-  take 32 to 34 s of the 40 s that sign-off allows.
-- The worst hold slack fell from 40 to 21 ps (scan_in[3] into a frame
-  counter flop, function mode, fast corner); it is met, with less room.
+- The change request fixes `revision` at bits 80:77. A controller that
+  loaded settings with fewer than 152 shifts, relying on the zero status
+  field (as the bench did with 77), now sends a read-only update (T1). The
+  interface requires full loads; the field was not moved.
+- A flagged record that an event FIFO clear (`rst_sys_n`) discards is lost
+  without a count, so software reads the counters after its own
+  `rst_sys_n` (T6). No run covers it.
+- `drop_write` sweeps only a partial frame dropped by `idle_req` across a
+  write; a record lost at a full FIFO or an input FIFO clear in the cycle
+  of a write is not checked. The bench's write windows were measured at the
+  nominal clk_dsp period.
+- The drop flag's nand2 is 530 um from the buf_1 that drives
+  `record_lost_n`, which now sees a 0.785 ns edge at the slow corner (limit
+  2.5 ns) with 2.35 ns of setup slack on its paths; no spare buffer was put
+  in.
+- Carried over from release 1.2: register clock gating is not done (up to
+  8.7 mW, runs/power-1.rst); the router's DRT-1010 reader fault; ECO wires
+  may pass clock wires at the layer's own spacing; two mutants without a
+  specification-backed test; stop_restart charges an error to the last
+  stop; the twelve sign-off runs take 34 of the 40 s allowed on a quiet
+  machine (41 s in release 1.3's sign-off run, beside CI and the views,
+  which the check notes without failing); hold slack down to 21 ps at
+  scan_in[3].
 
 ## Releases
 
 | Release | Commit | Layout | Verdicts | Record |
 |---|---|---|---|---|
+| 1.3 | a15e362 | release 1.2's, with the metal ECO | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS | runs/release-1.3.rst |
 | 1.2 | 8edae5f | route-8 with the hold ECO | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS | runs/release-1.2.rst |
 | 1.1 | e5bed51 | route-6 with the hold ECO (eco-1) | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS | runs/release-1.1.rst |
 | 1.0 | 36fea10 | route-6 | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS | runs/release-1.0.rst |
 
-Releases 1.0 and 1.1 stay buildable from their commits. Release 1.1's
+Releases 1.0 to 1.2 stay buildable from their commits. Release 1.2's
+`make signoff` builds route-8 and its hold ECO, which release 1.3's own
+`make signoff` rebuilds too, from eco/release-1.2/rtl. Release 1.1's
 `make signoff` rebuilds route-6 and its ECO (eco-1), and release 1.0's
 rebuilds route-6 and signs off the flow's own database, whose SRAM inputs
 have down to 12 ps of hold slack at the fast corner.
@@ -122,20 +141,27 @@ constraint, macro, supply and floorplan checks (`make ci-flow`), `signoff run
 --early` on the placed database, and the floorplan check against planted bad
 inputs. It ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds the block from a clean checkout to GDS, runs the hold
-ECO (`make eco`, which times every SRAM input in both modes on the extracted
-layout, repairs those under 60 ps and holds the result to 30 ps with
-`scripts/check_eco.py`), then the whole sign-off of the ECO's configuration
-(`signoff/porthole_rx_eco.toml`) with `--record` on the ECO's database, and
-the project's own checks: floorplan, pins and layers (`make
-check-floorplan`), scan shift through all eight chains (`make
-check-scan`), the four-state reset run (`make check-xprop`), clock insertion
-and skew per clock and reset release for all four resets in both modes at
-both corners (`make check-clocks`), and the stop_restart run on the routed
-netlist with stimulus seeds 2 and 3 (`make check-seeds`). It takes about
-one and a half to two hours (91 minutes for release 1.2) and is not part of CI. `make views` builds the hand-off views,
-including the pin order file and its check against the interface, and `make
-check-faults` shows the project's own checks failing on planted bad inputs.
+`make signoff` rebuilds the base layers from a clean checkout to GDS (release
+1.2's RTL), runs the hold ECO (`make eco`, which times every SRAM input in
+both modes on the extracted layout, repairs those under 60 ps and holds the
+result to 30 ps with `scripts/check_eco.py`), checks that this database
+equals release 1.2's (`make check-base`), synthesizes release 1.3's RTL
+(`make synth-rtl`), runs the metal ECO (`make metal-eco`, which also times
+the patched paths and every SRAM input again), then the whole sign-off of
+the metal ECO's configuration (`signoff/porthole_rx_metal.toml`) with
+`--record`, and the project's own checks: the changed masks (`make
+check-masks`), the drop flag's directed runs on both releases (`make
+check-drop-flag`), floorplan, pins and layers (`make check-floorplan`), scan
+shift through all eight chains (`make check-scan`), the four-state reset run
+(`make check-xprop`), clock insertion and skew per clock and reset release
+for all four resets in both modes at both corners (`make check-clocks`), and
+the stop_restart run on the routed netlist with stimulus seeds 2 and 3
+(`make check-seeds`). It takes about two and a half hours (124
+minutes for release 1.3) and is not part of CI. `make views` builds the
+hand-off views from the metal ECO's database, including the pin order file
+and its check against the interface, `make compare-lef` holds its LEF
+abstract to release 1.2's, and `make check-faults` shows the project's own
+checks failing on planted bad inputs.
 
 ## Tools
 
@@ -156,6 +182,7 @@ NumPy. Build products go to `build/`, which is never committed.
 | constraints/ | SDC for the func and shift modes |
 | flow/ | ORFS configuration and the floorplan, pin, grid, scan, clock and repair hooks |
 | scripts/ | the project's own checks and the CI script |
-| signoff/ | sign-off configuration, the locked limits and the open items |
+| signoff/ | sign-off configurations (the flow's, the hold ECO's and release 1.3's metal ECO's), the locked limits and the open items |
+| eco/ | release 1.2's versions of the RTL files that release 1.3 changed, which the base layers are built from, and the checksums of release 1.2's database |
 | doc/ | specification, interface, floorplan, integration notes, design review |
 | runs/ | the record of flow runs, with report excerpts and layout pictures |
