@@ -13,7 +13,10 @@ REPORTS = $(WORK)/reports/ihp-sg13g2/porthole_rx/$(VARIANT)
 # rtl_1_3 synthesizes rtl/ alone, for the ECO's equivalence proof.
 BASE_RTL = $(wildcard eco/release-1.2/rtl/*.sv)
 BASE_VERILOG = $(sort $(filter-out $(addprefix rtl/,$(notdir $(BASE_RTL))),$(wildcard rtl/*.sv)) $(BASE_RTL))
-FLOW_VERILOG = $(if $(filter rtl_1_3,$(VARIANT)),$(sort $(wildcard rtl/*.sv)),$(BASE_VERILOG))
+# The 160 MHz grade (variants grade160*, release 1.4) is built from release
+# 1.3's RTL, rtl/ alone.
+variant_verilog = $(if $(filter rtl_1_3 grade160%,$(1)),$(sort $(wildcard rtl/*.sv)),$(BASE_VERILOG))
+FLOW_VERILOG = $(call variant_verilog,$(VARIANT))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) VERILOG_FILES="$(FLOW_VERILOG)"
@@ -56,7 +59,8 @@ ECO_REPORTS = $(WORK)/reports/ihp-sg13g2/porthole_rx/$(ECO_VARIANT)
 ECO_HOLD_NS = 0.060
 ECO_DELAY_CELL = sg13g2_dlygate4sd1_1
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES="$(BASE_VERILOG)"
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(ECO_VARIANT) \
+	VERILOG_FILES="$(call variant_verilog,$(ECO_VARIANT))"
 .PHONY: eco-slack eco-round check-eco picture-eco
 eco: final
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
@@ -224,7 +228,8 @@ VIEWS_RESULTS = $(WORK)/results/ihp-sg13g2/porthole_rx/$(VIEWS_VARIANT)
 VIEWS_REPORTS = $(WORK)/reports/ihp-sg13g2/porthole_rx/$(VIEWS_VARIANT)
 VIEWS = $(VIEWS_RESULTS)/views
 ORFS_VIEWS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VIEWS_VARIANT) VERILOG_FILES="$(BASE_VERILOG)"
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VIEWS_VARIANT) \
+	VERILOG_FILES="$(call variant_verilog,$(VIEWS_VARIANT))"
 views:
 	@test -f $(VIEWS_RESULTS)/6_final.odb || \
 		$(MAKE) --no-print-directory $(if $(filter $(ECO_VARIANT),$(VIEWS_VARIANT)),eco,metal-eco)
@@ -291,6 +296,51 @@ signoff:
 		$(MAKE) --no-print-directory $$check RESULTS=$(METAL_RESULTS) REPORTS=$(METAL_REPORTS) || status=1; \
 	done; \
 	exit $$status
+
+# Release 1.4: the 160 MHz grade
+# The same RTL (release 1.3's), outline, pins and pin order in a layout of
+# its own, built from synthesis with clk_dsp at 6.25 ns: the variant
+# grade160 (flow/config.mk sets the grade's period and steps from the name),
+# its post-route ECO grade160_eco (the hold ECO at SRAM inputs above), the
+# grade's sign-off run, and every own check on the ECO's database at the
+# grade's period. Release 1.3 stays as make signoff builds it.
+GRADE_VARIANT = grade160
+GRADE_ECO_VARIANT = $(GRADE_VARIANT)_eco
+GRADE_DESIGN = designs/porthole_rx_160.json
+GRADE_PERIOD_NS = 6.25
+GRADE_RESULTS = $(WORK)/results/ihp-sg13g2/porthole_rx/$(GRADE_ECO_VARIANT)
+GRADE_REPORTS = $(WORK)/reports/ihp-sg13g2/porthole_rx/$(GRADE_ECO_VARIANT)
+.PHONY: signoff-160 views-160 compare-lef-160 picture-160 report-route-160
+signoff-160:
+	$(MAKE) --no-print-directory clean-flow VARIANT=$(GRADE_VARIANT)
+	rm -rf $(GRADE_RESULTS) $(GRADE_REPORTS)
+	$(MAKE) --no-print-directory final VARIANT=$(GRADE_VARIANT)
+	@status=0; \
+	$(MAKE) --no-print-directory eco VARIANT=$(GRADE_VARIANT) || status=1; \
+	signoff run signoff/porthole_rx_160.toml --record || status=1; \
+	$(MAKE) --no-print-directory check-floorplan VARIANT=$(GRADE_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory check-scan RESULTS=$(GRADE_RESULTS) REPORTS=$(GRADE_REPORTS) \
+		CHECKS_WORK=build/checks/grade160 || status=1; \
+	$(MAKE) --no-print-directory check-xprop RESULTS=$(WORK)/results/ihp-sg13g2/porthole_rx/$(GRADE_VARIANT) \
+		CHECKS_WORK=build/checks/grade160 || status=1; \
+	$(MAKE) --no-print-directory check-clocks RESULTS=$(GRADE_RESULTS) CLOCKS_PERIOD=$(GRADE_PERIOD_NS) \
+		CHECKS_WORK=build/checks/grade160 || status=1; \
+	$(MAKE) --no-print-directory check-seeds RESULTS=$(GRADE_RESULTS) SEEDS_DESIGN=$(GRADE_DESIGN) \
+		CHECKS_WORK=build/checks/grade160 || status=1; \
+	python3 scripts/check_seeds.py --rtl $(sort $(wildcard rtl/*.sv)) --seeds 1 2 3 --design $(GRADE_DESIGN) \
+		--work build/checks/grade160/seeds_rtl || status=1; \
+	exit $$status
+
+# The grade's hand-off views, as make views writes release 1.3's
+views-160:
+	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(GRADE_ECO_VARIANT) ECO_VARIANT=$(GRADE_ECO_VARIANT) \
+		VARIANT=$(GRADE_VARIANT)
+
+picture-160:
+	$(MAKE) --no-print-directory picture-eco VARIANT=$(GRADE_VARIANT)
+
+report-route-160:
+	$(MAKE) --no-print-directory report-route VARIANT=$(GRADE_VARIANT)
 
 # The rebuilt hold ECO's DEF and netlist against release 1.2's, as built
 # from a clean clone of its commit (the GDS carries its build date)

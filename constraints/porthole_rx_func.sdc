@@ -2,8 +2,23 @@
 
 source /opt/signoff/sdc.tcl
 
+# Speed grade
+# clk_dsp's period is the grade's: PRX_DSP_PERIOD_NS, a Tcl variable from the
+# sign-off mode or the flow's environment, 7.143 ns (140 MHz) when neither
+# sets it. Every other clock, budget and uncertainty is the same in each
+# grade. Crossings are bounded just under one clk_dsp period (below): 98% of
+# it, down to 0.1 ns, which is 7.0 ns at 140 MHz and 6.1 ns at 160 MHz.
+if {[info exists ::PRX_DSP_PERIOD_NS]} {
+  set dsp_period $::PRX_DSP_PERIOD_NS
+} elseif {[info exists ::env(PRX_DSP_PERIOD_NS)]} {
+  set dsp_period $::env(PRX_DSP_PERIOD_NS)
+} else {
+  set dsp_period 7.143
+}
+set crossing_bound [expr {floor(0.98 * $dsp_period * 10.0) / 10.0}]
+
 # clk_dsp, processing clock from the chip's clock controller
-create_clock -name clk_dsp -period 7.143 [get_ports clk_dsp]
+create_clock -name clk_dsp -period $dsp_period [get_ports clk_dsp]
 set_clock_uncertainty -setup 0.2 [get_clocks clk_dsp]
 
 # clk_adc, forwarded by the ADC with its samples
@@ -80,36 +95,36 @@ foreach {chain edge} [list 0 $dsp_edge 1 $dsp_edge 2 $dsp_edge 3 $dsp_edge 4 $ds
 # Crossings
 # Every path between two clocks ends in a prx_sync first stage or is a FIFO,
 # snapshot or holding-register word that a synchronized pointer, toggle or
-# count qualifies. Each pair is bounded by 7.0 ns, just under one clk_dsp
-# period: a Gray pointer or count leaving clk_dsp then never skews by a whole
-# code, and a word into clk_dsp settles before its qualifier has passed both
-# synchronizer flops. The slower pairs keep the same bound, which is the
+# count qualifies. Each pair is bounded just under one clk_dsp period
+# (crossing_bound, 7.0 ns at 140 MHz): a Gray pointer or count leaving
+# clk_dsp then never skews by a whole code, and a word into clk_dsp settles
+# before its qualifier has passed both synchronizer flops. The slower pairs keep the same bound, which is the
 # longest the block allows and costs nothing there. Hold between unrelated
 # clocks has no meaning, so only hold is cut.
 
 # input FIFO write pointer and words, clk_adc stop toggle
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_adc] -to [get_clocks clk_dsp]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_adc] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_dsp]
 # input FIFO read pointer and clear handshake, capture reset of the stop detector
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_dsp] -to [get_clocks clk_adc]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_dsp] -to [get_clocks clk_adc]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_adc]
 # event FIFO write pointer and the words read into the output register
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_dsp] -to [get_clocks clk_sys]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_dsp] -to [get_clocks clk_sys]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_sys]
 # event FIFO read pointer and clear handshake
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_sys] -to [get_clocks clk_dsp]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_sys] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_sys] -to [get_clocks clk_dsp]
 # update count and the holding registers it qualifies
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_ring] -to [get_clocks clk_dsp]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_ring] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_dsp]
 # status snapshot, its request toggle and the applied count
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_dsp] -to [get_clocks clk_ring]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_dsp] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_ring]
 # update count and dc_shift for the adc side
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_ring] -to [get_clocks clk_adc]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_ring] -to [get_clocks clk_adc]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_adc]
 # applied count of the adc side
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_adc] -to [get_clocks clk_ring]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_adc] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_ring]
 
 # Resets
@@ -118,5 +133,5 @@ set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_ring]
 # crossing; release is timed from the synchronizer's last stage by recovery
 # and removal.
 set reset_ports [get_ports {rst_dsp_n rst_adc_n rst_sys_n rst_ring_n}]
-set_max_delay -ignore_clock_latency 7.0 -from $reset_ports
+set_max_delay -ignore_clock_latency $crossing_bound -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -2,6 +2,20 @@
 
 source /opt/signoff/sdc.tcl
 
+# Speed grade
+# Shift runs at 25 MHz in every grade, but the crossings keep the function
+# mode's bounds, which follow the grade's clk_dsp period: PRX_DSP_PERIOD_NS,
+# a Tcl variable from the sign-off mode or the flow's environment, 7.143 ns
+# when neither sets it (reasoned in porthole_rx_func.sdc).
+if {[info exists ::PRX_DSP_PERIOD_NS]} {
+  set dsp_period $::PRX_DSP_PERIOD_NS
+} elseif {[info exists ::env(PRX_DSP_PERIOD_NS)]} {
+  set dsp_period $::env(PRX_DSP_PERIOD_NS)
+} else {
+  set dsp_period 7.143
+}
+set crossing_bound [expr {floor(0.98 * $dsp_period * 10.0) / 10.0}]
+
 # Shift clocks
 # The tester runs all four clock inputs at 25 MHz, one chain clock each, and
 # the clocks stay unrelated as in function mode.
@@ -70,33 +84,33 @@ foreach {chain edge} [list 0 $dsp_edge 1 $dsp_edge 2 $dsp_edge 3 $dsp_edge 4 $ds
 
 # Crossings
 # The clocks stay unrelated in shift, and the paths between them are those of
-# function mode, so they keep the function mode's 7.0 ns bounds (reasoned in
-# porthole_rx_func.sdc). Hold between unrelated clocks has no meaning, so only
-# hold is cut.
+# function mode, so they keep the function mode's bounds, 7.0 ns at 140 MHz
+# (reasoned in porthole_rx_func.sdc). Hold between unrelated clocks has no
+# meaning, so only hold is cut.
 
 # input FIFO write pointer and words, clk_adc stop toggle
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_adc] -to [get_clocks clk_dsp]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_adc] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_dsp]
 # input FIFO read pointer and clear handshake, capture reset of the stop detector
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_dsp] -to [get_clocks clk_adc]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_dsp] -to [get_clocks clk_adc]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_adc]
 # event FIFO write pointer and the words read into the output register
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_dsp] -to [get_clocks clk_sys]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_dsp] -to [get_clocks clk_sys]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_sys]
 # event FIFO read pointer and clear handshake
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_sys] -to [get_clocks clk_dsp]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_sys] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_sys] -to [get_clocks clk_dsp]
 # update count and the holding registers it qualifies
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_ring] -to [get_clocks clk_dsp]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_ring] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_dsp]
 # status snapshot, its request toggle and the applied count
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_dsp] -to [get_clocks clk_ring]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_dsp] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_ring]
 # update count and dc_shift for the adc side
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_ring] -to [get_clocks clk_adc]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_ring] -to [get_clocks clk_adc]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_adc]
 # applied count of the adc side
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_adc] -to [get_clocks clk_ring]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_adc] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_ring]
 
 # Resets
@@ -105,5 +119,5 @@ set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_ring]
 # crossing; release is timed from the synchronizer's last stage by recovery
 # and removal.
 set reset_ports [get_ports {rst_dsp_n rst_adc_n rst_sys_n rst_ring_n}]
-set_max_delay -ignore_clock_latency 7.0 -from $reset_ports
+set_max_delay -ignore_clock_latency $crossing_bound -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -8,6 +8,18 @@ export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = constraints/porthole_rx_func.sdc
 
+# Speed grade
+# Variants named grade160* build the 160 MHz grade (release 1.4): clk_dsp at
+# 6.25 ns in synthesis and in the SDC, which reads PRX_DSP_PERIOD_NS, and the
+# grade's own repair steps below. Every other variant builds the 140 MHz
+# grade of releases 1.0 to 1.3 exactly as before.
+ifneq ($(filter grade160%,$(FLOW_VARIANT)),)
+export PRX_GRADE = 160
+export PRX_DSP_PERIOD_NS = 6.25
+else
+export PRX_GRADE = 140
+endif
+
 # Macros
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_NAMES = RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
@@ -27,7 +39,19 @@ export LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p0
 # Synthesis
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
+ifeq ($(PRX_GRADE),160)
+export ABC_CLOCK_PERIOD_IN_PS = 6250
+else
 export ABC_CLOCK_PERIOD_IN_PS = 7143
+endif
+
+# The 160 MHz grade holds every net's edge to a tenth of its period, from
+# placement repair on (flow/grade_resize.tcl, again after the tree in
+# flow/post_cts.tcl; the SDC written from then on carries it to routing).
+ifeq ($(PRX_GRADE),160)
+export PRX_FLOW_MAX_SLEW_NS = 0.6
+export PRE_RESIZE_TCL = flow/grade_resize.tcl
+endif
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan

@@ -50,44 +50,24 @@ read_sdc $::env(PRX_FLOW_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
+# The 160 MHz grade holds every net's edge to a tenth of its period
+# (flow/grade_resize.tcl) on the built tree too, ahead of timing repair.
+if {$::env(PRX_GRADE) == 160} {
+  set_max_transition $::env(PRX_FLOW_MAX_SLEW_NS) [current_design]
+  repair_design_helper
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Repair after the tree
 # Setup at the slow corner and hold at the fast one, in the same pass.
 repair_timing_helper
 
 # Rebuffer chains
 # repair_timing can string dozens of buffers on a side path and then still
-# fail it: one run put 33 in a row between the frame input and the FIR and
-# missed by 0.54 ns. Every rebuffer that drives or follows another one goes,
-# and setup is repaired once more.
-proc remove_rebuffer_chains {} {
-  set block [ord::get_db_block]
-  set chained {}
-  foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
-      continue
-    }
-    set neighbours {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        if {[$other getInst] ne $inst} {
-          lappend neighbours [[$other getInst] getName]
-        }
-      }
-    }
-    if {[lsearch -glob $neighbours rebuffer*] >= 0} {
-      lappend chained [$inst getName]
-    }
-  }
-  utl::info FLW 943 "[llength $chained] chained rebuffers removed"
-  if {[llength $chained]} {
-    remove_buffers {*}$chained
-  }
-  return [llength $chained]
-}
+# fail it (flow/rebuffer_chains.tcl). Every rebuffer that drives or follows
+# another one goes, and setup is repaired once more.
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 if {[remove_rebuffer_chains]} {
   estimate_parasitics -placement
   repair_timing_helper -setup

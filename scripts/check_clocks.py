@@ -67,6 +67,9 @@ def session(args, mode, corner, synchronizers=""):
         "CLOCKS_SYNCHRONIZERS": synchronizers,
     })
     environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
+    environment.pop("PRX_DSP_PERIOD_NS", None)
+    if args.period:
+        environment["PRX_DSP_PERIOD_NS"] = str(args.period)
     with open(log, "w") as handle:
         status = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
                                  os.path.join(HERE, "check_clocks.tcl")],
@@ -97,6 +100,8 @@ def main():
     parser.add_argument("--dry-run", action="store_true",
                         help="report without judging, also before the tree")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--period", type=float,
+                        help="clk_dsp period in ns for the SDC (PRX_DSP_PERIOD_NS; its default when absent)")
     args = parser.parse_args()
 
     failures = []

@@ -74,12 +74,14 @@ def main():
     parser.add_argument("--test", nargs="+", default=["stop_restart"], help="bench runs, one build for all")
     parser.add_argument("--seeds", type=int, nargs="+", default=[2, 3])
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--design", default="design.json",
+                        help="design file whose first clock's period the runs take (a grade's own)")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
     failures = []
     try:
-        with open(os.path.join(ROOT, "design.json")) as handle:
+        with open(os.path.join(ROOT, args.design)) as handle:
             design = json.load(handle)
         period = design["clocks"][0]["period_ns"]
         if args.rtl:

@@ -18,8 +18,11 @@ check-scan:
 check-xprop:
 	python3 scripts/check_xprop.py --results $(RESULTS) --work $(CHECKS_WORK)/xprop
 
+# A grade's clk_dsp period for the SDC (CLOCKS_PERIOD), empty for 140 MHz
+CLOCKS_PERIOD ?=
 check-clocks:
-	python3 scripts/check_clocks.py --db "$(DB)" --work $(CHECKS_WORK)/clocks
+	python3 scripts/check_clocks.py --db "$(DB)" --work $(CHECKS_WORK)/clocks \
+		$(if $(CLOCKS_PERIOD),--period $(CLOCKS_PERIOD))
 
 # Reports the figures without judging them, also before the tree
 check-clocks-dry:
@@ -28,11 +31,13 @@ check-clocks-dry:
 # The stop_restart run on the routed netlist with more stimulus seeds than
 # the sign-off's seed 1. BENCH_ROOT can point at a checkout of the netlist's
 # commit once the bench has moved on.
+# SEEDS_DESIGN gives the runs' clk_dsp period: a grade's design file.
 SEEDS ?= 2 3
 BENCH_ROOT ?= .
+SEEDS_DESIGN ?= design.json
 check-seeds:
 	python3 scripts/check_seeds.py --results $(RESULTS) --work $(CHECKS_WORK)/seeds --seeds $(SEEDS) \
-		--bench-root $(BENCH_ROOT)
+		--bench-root $(BENCH_ROOT) --design $(SEEDS_DESIGN)
 
 # Planted faults: each check must fail on every one of them
 check-faults: check-scan-faults check-xprop-faults check-clocks-faults check-pin-order-faults check-eco-faults
