@@ -324,7 +324,7 @@ signoff-160:
 	$(MAKE) --no-print-directory check-xprop RESULTS=$(WORK)/results/ihp-sg13g2/porthole_rx/$(GRADE_VARIANT) \
 		CHECKS_WORK=build/checks/grade160 || status=1; \
 	$(MAKE) --no-print-directory check-clocks RESULTS=$(GRADE_RESULTS) CLOCKS_PERIOD=$(GRADE_PERIOD_NS) \
-		CHECKS_WORK=build/checks/grade160 || status=1; \
+		CLOCKS_MACROS=clk_dsp CHECKS_WORK=build/checks/grade160 || status=1; \
 	$(MAKE) --no-print-directory check-seeds RESULTS=$(GRADE_RESULTS) SEEDS_DESIGN=$(GRADE_DESIGN) \
 		CHECKS_WORK=build/checks/grade160 || status=1; \
 	python3 scripts/check_seeds.py --rtl $(sort $(wildcard rtl/*.sv)) --seeds 1 2 3 --design $(GRADE_DESIGN) \

@@ -52,6 +52,15 @@ ifeq ($(PRX_GRADE),160)
 export PRX_FLOW_MAX_SLEW_NS = 0.6
 export PRE_RESIZE_TCL = flow/grade_resize.tcl
 endif
+
+# The 160 MHz grade moves the idle handshake's logic under its pins after
+# global placement (flow/grade_idle_place.tcl), and clocks each SRAM at most PRX_SRAM_LEAD_NS
+# before the latest clk_dsp register after the tree (flow/grade_sram_clock.tcl,
+# from flow/post_cts.tcl), so that clk_dsp's skew with the SRAMs counted
+# stays within the grade's 0.6 ns once routed.
+ifeq ($(PRX_GRADE),160)
+export PRX_SRAM_LEAD_NS = 0.45
+endif
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
@@ -78,7 +87,11 @@ export PDN_TCL = flow/pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+ifeq ($(PRX_GRADE),160)
+export POST_GLOBAL_PLACE_TCL = flow/grade_global_place.tcl
+else
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+endif
 export POST_DETAIL_PLACE_TCL = flow/detail_place.tcl
 
 # Clock tree

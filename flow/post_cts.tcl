@@ -38,6 +38,10 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 clock_balance::run
 source [file join [file dirname [info script]] clock_taps.tcl]
 clock_taps::run
+if {$::env(PRX_GRADE) == 160} {
+  source [file join [file dirname [info script]] grade_sram_clock.tcl]
+  grade_sram_clock::run [expr {$::env(PRX_SRAM_LEAD_NS) * 1e-9}]
+}
 detailed_placement
 
 # Constraints on the built tree

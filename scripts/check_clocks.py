@@ -100,6 +100,8 @@ def main():
     parser.add_argument("--dry-run", action="store_true",
                         help="report without judging, also before the tree")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--macros-in-skew", nargs="*", default=[], metavar="CLOCK",
+                        help="clocks whose SRAM clock pins count in their skew (row 'both')")
     parser.add_argument("--period", type=float,
                         help="clk_dsp period in ns for the SDC (PRX_DSP_PERIOD_NS; its default when absent)")
     args = parser.parse_args()
@@ -175,7 +177,27 @@ def main():
     if tree_built and arrivals:
         print(f"clocks: {'clock':<9}{'mode':<6}{'corner':<7}{'sinks':<9}{'count':>6}"
               f"{'insertion':>10}{'skew':>7}{'limit':>13}")
+        macro_rows = {(mode, corner, words[0]): words for mode, corner, words in arrivals
+                      if words[1] == "macros" and int(words[2]) > 0}
+        rows = []
         for mode, corner, words in arrivals:
+            rows.append((mode, corner, words))
+            # With --macros-in-skew, a clock's SRAM clock pins are judged with
+            # its registers: the spread of both together is its skew.
+            key = (mode, corner, words[0])
+            if words[1] == "registers" and words[0] in args.macros_in_skew and key in macro_rows \
+                    and int(words[2]) > 0:
+                macro = macro_rows[key]
+                late_min = min(number(words[3]), number(macro[3]))
+                late_max = max(number(words[4]), number(macro[4]))
+                early_min = min(number(words[5]), number(macro[5]))
+                early_max = max(number(words[6]), number(macro[6]))
+                latest = words[7] if number(words[4]) >= number(macro[4]) else macro[7]
+                earliest = words[8] if number(words[5]) <= number(macro[5]) else macro[8]
+                rows.append((mode, corner, [words[0], "both", str(int(words[2]) + int(macro[2])),
+                                            str(late_min), str(late_max), str(early_min), str(early_max),
+                                            latest, earliest]))
+        for mode, corner, words in rows:
             clock, kind, count = words[0], words[1], int(words[2])
             if count == 0:
                 if kind == "registers":
@@ -185,7 +207,7 @@ def main():
             insertion = late_max
             skew = max(late_max - late_min, early_max - early_min)
             limit = args.max_skew_dsp if clock == "clk_dsp" else args.max_skew
-            judged = kind == "registers"
+            judged = kind in ("registers", "both")
             limits = f"{args.max_insertion:.2f}/{limit:.2f}" if judged else "reported"
             print(f"clocks: {clock:<9}{mode:<6}{corner:<7}{kind:<9}{count:>6}{insertion:>10.3f}"
                   f"{skew:>7.3f}{limits:>13}")

@@ -18,11 +18,14 @@ check-scan:
 check-xprop:
 	python3 scripts/check_xprop.py --results $(RESULTS) --work $(CHECKS_WORK)/xprop
 
-# A grade's clk_dsp period for the SDC (CLOCKS_PERIOD), empty for 140 MHz
+# A grade's clk_dsp period for the SDC (CLOCKS_PERIOD), empty for 140 MHz,
+# and the clocks whose SRAM clock pins count in their skew (CLOCKS_MACROS,
+# clk_dsp in the 160 MHz grade; release 1.3 reports them beside)
 CLOCKS_PERIOD ?=
+CLOCKS_MACROS ?=
 check-clocks:
 	python3 scripts/check_clocks.py --db "$(DB)" --work $(CHECKS_WORK)/clocks \
-		$(if $(CLOCKS_PERIOD),--period $(CLOCKS_PERIOD))
+		$(if $(CLOCKS_PERIOD),--period $(CLOCKS_PERIOD)) $(if $(CLOCKS_MACROS),--macros-in-skew $(CLOCKS_MACROS))
 
 # Reports the figures without judging them, also before the tree
 check-clocks-dry:
