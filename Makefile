@@ -336,6 +336,14 @@ views-160:
 	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(GRADE_ECO_VARIANT) ECO_VARIANT=$(GRADE_ECO_VARIANT) \
 		VARIANT=$(GRADE_VARIANT)
 
+# The grade's LEF abstract against release 1.3's, each written by make
+# views; each is built first where it is missing.
+compare-lef-160:
+	@test -s $(METAL_RESULTS)/views/porthole_rx.lef || $(MAKE) --no-print-directory views
+	@test -s $(GRADE_RESULTS)/views/porthole_rx.lef || $(MAKE) --no-print-directory views-160
+	diff $(METAL_RESULTS)/views/porthole_rx.lef $(GRADE_RESULTS)/views/porthole_rx.lef
+	@echo "compare-lef-160: the 160 MHz grade's LEF abstract equals release 1.3's"
+
 picture-160:
 	$(MAKE) --no-print-directory picture-eco VARIANT=$(GRADE_VARIANT)
 

@@ -132,7 +132,13 @@ if {$view eq "layout"} {
     utl::error FLW 932 "The written $view SDC sources a file"
   }
   set channel [open $sdc w]
-  puts $channel "# $name, $view mode, written by flow/views.tcl from constraints/porthole_rx_$view.sdc"
+  if {[info exists ::env(PRX_DSP_PERIOD_NS)]} {
+    # A speed grade's SDC names its period; release 1.3's header stays as it was.
+    puts $channel "# $name, $view mode, written by flow/views.tcl from constraints/porthole_rx_$view.sdc\
+with PRX_DSP_PERIOD_NS = $::env(PRX_DSP_PERIOD_NS) (clk_dsp period in ns)"
+  } else {
+    puts $channel "# $name, $view mode, written by flow/views.tcl from constraints/porthole_rx_$view.sdc"
+  }
   puts $channel "# on the final layout, port delays resolved against its clock trees"
   puts -nonewline $channel $text
   close $channel
