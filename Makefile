@@ -52,11 +52,15 @@ final: route
 # database. The inputs are timed again, and where the rerouting has taken
 # an input under ECO_HOLD_NS, a second round repairs it on the first one's
 # database. The result is held to 30 ps of hold and to setup
-# (scripts/check_eco.py). ECO_HOLD_NS keeps twice that bar in hand.
+# (scripts/check_eco.py). ECO_HOLD_NS keeps twice that bar in hand. In the
+# 160 MHz grade the first round also sizes up cells for setup (ECO_SETUP_NS).
 ECO_VARIANT = $(VARIANT)_eco
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/porthole_rx/$(ECO_VARIANT)
 ECO_REPORTS = $(WORK)/reports/ihp-sg13g2/porthole_rx/$(ECO_VARIANT)
 ECO_HOLD_NS = 0.060
+# The 160 MHz grade's first round also sizes up cells on paths under this
+# setup slack (flow/eco.tcl); release 1.3's ECO repairs hold alone.
+ECO_SETUP_NS = 0.050
 ECO_DELAY_CELL = sg13g2_dlygate4sd1_1
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(ECO_VARIANT) \
@@ -83,7 +87,7 @@ eco-round:
 	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco_$(ECO_ROUND) PRX_ECO_FROM=$(ECO_FROM) \
 		PRX_ECO_TABLES="$(ECO_REPORTS)/sram_$(ECO_TABLES)_func.tsv $(ECO_REPORTS)/sram_$(ECO_TABLES)_shift.tsv" \
 		PRX_ECO_ROUND=$(ECO_ROUND) PRX_ECO_HOLD_NS=$(ECO_HOLD_NS) PRX_ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
-		NUM_CORES=8 > /dev/null
+		$(if $(filter grade160%,$(VARIANT)),PRX_ECO_SETUP_NS=$(ECO_SETUP_NS)) NUM_CORES=8 > /dev/null
 	@cat $(ECO_REPORTS)/eco_$(ECO_ROUND).rpt || { echo "eco: no report of round $(ECO_ROUND)"; exit 1; }
 	@test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "eco: round $(ECO_ROUND) wrote no database"; exit 1; }
 	$(ORFS_ECO) do-6_report do-gds

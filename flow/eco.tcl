@@ -3,8 +3,10 @@
 # tables of both modes (flow/eco_slack.tcl). Each SRAM input with less hold
 # slack than PRX_ECO_HOLD_NS at the fast corner gets a delay cell beside its
 # pin. No start cell moves, and only the nets whose pins changed are routed
-# again. Writes 6_1_fill.odb and its SDC into this variant, for the flow's
-# own report and GDS steps.
+# again. In the 160 MHz grade (PRX_ECO_SETUP_NS) the first round also sizes
+# up cells for setup (below); those may move to legal sites. Writes
+# 6_1_fill.odb and its SDC into this variant, for the flow's own report and
+# GDS steps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -42,9 +44,16 @@ dict for {pin hold} $worst {
 }
 utl::info FLW 961 "[dict size $worst] SRAM inputs read, [llength $repairs] below $target ns of hold slack"
 
+# Setup repair (the 160 MHz grade)
+# With PRX_ECO_SETUP_NS set, the first round also sizes up cells on paths
+# under that setup slack at the slow corner, on the layout extracted as
+# sign-off extracts it. Sizing only: no cell is added or removed for setup,
+# and each resized cell keeps its place where the legalizer can.
+set setup_eco [expr {[info exists ::env(PRX_ECO_SETUP_NS)] && $::env(PRX_ECO_SETUP_NS) ne "" && $round == 1}]
+
 set report [open $::env(REPORTS_DIR)/eco_$round.rpt w]
 puts $report "round $round: SRAM inputs: [dict size $worst], below $target ns: [llength $repairs]"
-if {[llength $repairs] == 0} {
+if {[llength $repairs] == 0 && !$setup_eco} {
   puts $report "nothing to repair"
   close $report
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -137,11 +146,44 @@ dict for {net_name loads} $groups {
 }
 utl::info FLW 963 "$index delay cells take $moved SRAM inputs"
 
+set resized {}
+if {$setup_eco} {
+  # The start database's parasitics, as flow/eco_slack.tcl extracted them in
+  # a session of its own beside the first table: extraction in this session
+  # would reorder the routed wires in place, which the router then cannot
+  # read (DRT-1010, runs/eco-1.rst).
+  set spef_base [file rootname [lindex $::env(PRX_ECO_TABLES) 0]]
+  foreach corner {slow fast} {
+    if {![file exists ${spef_base}_$corner.spef]} {
+      utl::error FLW 966 "setup ECO: no parasitics ${spef_base}_$corner.spef"
+    }
+    read_spef -corner $corner ${spef_base}_$corner.spef
+  }
+  set before [sta::worst_slack -max -corner slow]
+  repair_timing -setup -setup_margin $::env(PRX_ECO_SETUP_NS) -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_last_gasp -verbose
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_insts $name] && [dict get $start_insts $name] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+    }
+  }
+  set after [sta::worst_slack -max -corner slow]
+  utl::info FLW 965 [format "setup ECO: %d cells resized, worst slow-corner setup %.3f to %.3f ns" \
+    [llength $resized] $before $after]
+  puts $report [format "setup: %d cells resized, worst setup %.3f to %.3f ns at the slow corner" \
+    [llength $resized] $before $after]
+  foreach inst $resized {
+    puts $report "resized [$inst getName] [dict get $start_insts [$inst getName]] [[$inst getMaster] getName]"
+  }
+}
+
 # Legalize the new cells only
 # Start cells stay locked until routing is done, so that antenna diodes too
 # go into free sites.
 foreach inst [$block getInsts] {
-  if {[dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
+      $inst ni $resized} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -153,9 +195,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets to route again: each SRAM pin's old net and each new net
+# Nets to route again: each SRAM pin's old net, each new net, and every net
+# of a cell resized for setup
 set rerouted {}
-foreach inst $added {
+foreach inst [concat $added $resized] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $rerouted} {
@@ -283,6 +326,9 @@ foreach inst [$block getInsts] {
     lappend added $inst
     lappend covered [$inst getBBox]
   }
+}
+foreach inst $resized {
+  lappend covered [$inst getBBox]
 }
 set refilled 0
 set displaced {}

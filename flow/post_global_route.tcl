@@ -1,28 +1,3 @@
-# Rebuffer chains at global route (the 160 MHz grade)
-# The flow's repair at global route strung 17 buf_1 rebuffers on release
-# 1.3's frame commit count (u_frame_input.frames_committed, 1.9 ns of the
-# path, runs/speed-1.rst). In the 160 MHz grade every chained rebuffer goes
-# (flow/rebuffer_chains.tcl) and setup is repaired again on the router's
-# wires, as after the tree.
-if {$::env(PRX_GRADE) == 160} {
-  source [file join [file dirname [info script]] rebuffer_chains.tcl]
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  # A placement estimate comes first after a netlist change, or the
-  # router's estimate stops with EST-0104 (below).
-  if {[remove_rebuffer_chains]} {
-    estimate_parasitics -placement
-    estimate_parasitics -global_routing
-    repair_timing_helper -setup
-    remove_rebuffer_chains
-    estimate_parasitics -placement
-    estimate_parasitics -global_routing
-    repair_timing_helper -hold
-  }
-  detailed_placement
-  global_route -end_incremental
-}
-
 # Fanout left by timing repair
 # repair_timing at global route can leave a buffer one load over the fanout
 # limit, so the design's limits are repaired once more on the router's

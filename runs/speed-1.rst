@@ -115,6 +115,12 @@ Lane logic (119 endpoints) and the frame commit count (3 endpoints)
   removes them (50 in release 1.3's run). Plan: the grade removes chained
   rebuffers at global route as well and repairs setup again on the
   router's wires (``flow/post_global_route.tcl``, global route stage).
+  Outcome (runs/grade160-2.rst): tried in runs 1 and 2 and taken out. The
+  flow's own repair at global route reached +0.033 ns; removing its 327
+  chained rebuffers and repairing again ended at -0.025 ns, and the
+  router then stopped (GRT-0229, an edge usage of 65,532: buffers removed
+  inside an incremental routing session). The synthesis at 6.25 ns and the
+  edge limit left no such chain on a failing path (runs/grade160-2.rst).
 
 Derotator and FFT datapaths (23 endpoints)
   The derotator's worst path starts at the state SRAM's read register
@@ -167,8 +173,8 @@ all datapaths             synthesis at 6.25 ns                       synthesis (
 record select, reset,     edges held to 0.6 ns: drivers sized and    placement repair
 drive-1 nets              trees built for their loads                (flow/grade_resize.tcl),
                                                                      clock tree (flow/post_cts.tcl)
-lane logic, frame count   chained rebuffers removed, setup           global route
-                          repaired again                             (flow/post_global_route.tcl)
+lane logic, frame count   chained rebuffers removed, setup           global route; tried and
+                          repaired again                             taken out (grade160-2)
 SRAM clocks               SRAM clock at most 0.45 ns before the      clock tree
                           latest register, for the 0.6 ns skew       (flow/grade_sram_clock.tcl)
 idle handshake            see grade160-1: its cone is placed under   global placement
