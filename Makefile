@@ -53,7 +53,9 @@ final: route
 # an input under ECO_HOLD_NS, a second round repairs it on the first one's
 # database. The result is held to 30 ps of hold and to setup
 # (scripts/check_eco.py). ECO_HOLD_NS keeps twice that bar in hand. In the
-# 160 MHz grade the first round also sizes up cells for setup (ECO_SETUP_NS).
+# 160 MHz grade the first round also sizes up cells for setup (ECO_SETUP_NS)
+# and routes again every net that the start's extraction found open
+# (scripts/spef_opens.py), and the result must have no open net.
 ECO_VARIANT = $(VARIANT)_eco
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/porthole_rx/$(ECO_VARIANT)
 ECO_REPORTS = $(WORK)/reports/ihp-sg13g2/porthole_rx/$(ECO_VARIANT)
@@ -80,14 +82,21 @@ eco: final
 			ECO_TABLES=round_1 || exit 1; \
 	fi
 	$(MAKE) --no-print-directory check-eco
+	$(if $(filter grade160%,$(VARIANT)),python3 scripts/spef_opens.py \
+		$(ECO_REPORTS)/sram_after_func_nominal.spef --out $(ECO_REPORTS)/opens_after.txt && \
+		test ! -s $(ECO_REPORTS)/opens_after.txt)
 
 # One round: repair, finish the database and time the SRAM inputs again
 eco-round:
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb
+	$(if $(filter grade160%,$(VARIANT)),python3 scripts/spef_opens.py \
+		$(ECO_REPORTS)/sram_$(if $(filter round_1,$(ECO_TABLES)),after,$(ECO_TABLES))_func_nominal.spef \
+		--out $(ECO_REPORTS)/opens_$(ECO_ROUND).txt)
 	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco_$(ECO_ROUND) PRX_ECO_FROM=$(ECO_FROM) \
 		PRX_ECO_TABLES="$(ECO_REPORTS)/sram_$(ECO_TABLES)_func.tsv $(ECO_REPORTS)/sram_$(ECO_TABLES)_shift.tsv" \
 		PRX_ECO_ROUND=$(ECO_ROUND) PRX_ECO_HOLD_NS=$(ECO_HOLD_NS) PRX_ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
-		$(if $(filter grade160%,$(VARIANT)),PRX_ECO_SETUP_NS=$(ECO_SETUP_NS)) NUM_CORES=8 > /dev/null
+		$(if $(filter grade160%,$(VARIANT)),PRX_ECO_SETUP_NS=$(ECO_SETUP_NS) \
+		PRX_ECO_OPENS=$(ECO_REPORTS)/opens_$(ECO_ROUND).txt) NUM_CORES=8 > /dev/null
 	@cat $(ECO_REPORTS)/eco_$(ECO_ROUND).rpt || { echo "eco: no report of round $(ECO_ROUND)"; exit 1; }
 	@test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "eco: round $(ECO_ROUND) wrote no database"; exit 1; }
 	$(ORFS_ECO) do-6_report do-gds

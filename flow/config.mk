@@ -54,12 +54,15 @@ export PRE_RESIZE_TCL = flow/grade_resize.tcl
 endif
 
 # The 160 MHz grade moves the idle handshake's logic under its pins after
-# global placement (flow/grade_idle_place.tcl), and clocks each SRAM at most PRX_SRAM_LEAD_NS
-# before the latest clk_dsp register after the tree (flow/grade_sram_clock.tcl,
-# from flow/post_cts.tcl), so that clk_dsp's skew with the SRAMs counted
-# stays within the grade's 0.6 ns once routed.
+# global placement (flow/grade_idle_place.tcl). After the tree it moves each
+# clock leaf buffer standing more than PRX_LEAF_DISTANCE_UM from its
+# registers to them (flow/clock_leaves.tcl), and clocks each SRAM at most
+# PRX_SRAM_LEAD_NS before the latest clk_dsp register
+# (flow/grade_sram_clock.tcl), so that clk_dsp's skew with the SRAMs
+# counted stays within the grade's 0.6 ns once routed.
 ifeq ($(PRX_GRADE),160)
 export PRX_SRAM_LEAD_NS = 0.45
+export PRX_LEAF_DISTANCE_UM = 150
 endif
 export REMOVE_ABC_BUFFERS = 1
 

@@ -147,6 +147,7 @@ dict for {net_name loads} $groups {
 utl::info FLW 963 "$index delay cells take $moved SRAM inputs"
 
 set resized {}
+set swapped {}
 if {$setup_eco} {
   # The start database's parasitics, as flow/eco_slack.tcl extracted them in
   # a session of its own beside the first table: extraction in this session
@@ -160,21 +161,39 @@ if {$setup_eco} {
     read_spef -corner $corner ${spef_base}_$corner.spef
   }
   set before [sta::worst_slack -max -corner slow]
+  # Each start cell's pins and nets, so that a pin swap is seen too
+  set start_pins [dict create]
+  foreach inst [$block getInsts] {
+    dict set start_pins [$inst getName] [lmap iterm [$inst getITerms] {
+      list [[$iterm getMTerm] getName] [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+    }]
+  }
   repair_timing -setup -setup_margin $::env(PRX_ECO_SETUP_NS) -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_last_gasp -verbose
+  set swapped {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $start_insts $name] && [dict get $start_insts $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $start_insts $name]} {
+      continue
+    }
+    if {[dict get $start_insts $name] ne [[$inst getMaster] getName]} {
       lappend resized $inst
+    } elseif {[dict get $start_pins $name] ne [lmap iterm [$inst getITerms] {
+        list [[$iterm getMTerm] getName] [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+      }]} {
+      lappend swapped $inst
     }
   }
   set after [sta::worst_slack -max -corner slow]
-  utl::info FLW 965 [format "setup ECO: %d cells resized, worst slow-corner setup %.3f to %.3f ns" \
-    [llength $resized] $before $after]
-  puts $report [format "setup: %d cells resized, worst setup %.3f to %.3f ns at the slow corner" \
-    [llength $resized] $before $after]
+  utl::info FLW 965 [format "setup ECO: %d cells resized, %d with inputs swapped, worst slow-corner setup %.3f to %.3f ns" \
+    [llength $resized] [llength $swapped] $before $after]
+  puts $report [format "setup: %d cells resized, %d with inputs swapped, worst setup %.3f to %.3f ns at the slow corner" \
+    [llength $resized] [llength $swapped] $before $after]
   foreach inst $resized {
     puts $report "resized [$inst getName] [dict get $start_insts [$inst getName]] [[$inst getMaster] getName]"
+  }
+  foreach inst $swapped {
+    puts $report "inputs swapped [$inst getName]"
   }
 }
 
@@ -195,10 +214,27 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets to route again: each SRAM pin's old net, each new net, and every net
-# of a cell resized for setup
+# Nets to route again: each SRAM pin's old net, each new net, every net of
+# a cell resized or with inputs swapped for setup, and in the 160 MHz grade
+# every net that the start database's extraction found open (PRX_ECO_OPENS,
+# a file of net names from scripts/spef_opens.py)
 set rerouted {}
-foreach inst [concat $added $resized] {
+if {[info exists ::env(PRX_ECO_OPENS)] && $::env(PRX_ECO_OPENS) ne ""} {
+  set channel [open $::env(PRX_ECO_OPENS)]
+  foreach name [split [string trim [read $channel]] \n] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 967 "open net $name is not in the database"
+    }
+    lappend rerouted $name
+    puts $report "open net routed again: $name"
+  }
+  close $channel
+}
+foreach inst [concat $added $resized $swapped] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $rerouted} {

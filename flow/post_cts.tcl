@@ -5,6 +5,13 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 ::clock_trunk::attach_macros
 ::clock_trunk::split_fanout
 
+# The 160 MHz grade moves clock leaf buffers that the tree builder left far
+# from their registers to them (flow/clock_leaves.tcl).
+if {$::env(PRX_GRADE) == 160} {
+  source [file join [file dirname [info script]] clock_leaves.tcl]
+  clock_leaves::run $::env(PRX_LEAF_DISTANCE_UM)
+}
+
 # Clock buffer sizes
 source [file join [file dirname [info script]] clock_sizing.tcl]
 clock_sizing::run

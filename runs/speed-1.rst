@@ -115,12 +115,13 @@ Lane logic (119 endpoints) and the frame commit count (3 endpoints)
   removes them (50 in release 1.3's run). Plan: the grade removes chained
   rebuffers at global route as well and repairs setup again on the
   router's wires (``flow/post_global_route.tcl``, global route stage).
-  Outcome (runs/grade160-2.rst): tried in runs 1 and 2 and taken out. The
-  flow's own repair at global route reached +0.033 ns; removing its 327
-  chained rebuffers and repairing again ended at -0.025 ns, and the
-  router then stopped (GRT-0229, an edge usage of 65,532: buffers removed
-  inside an incremental routing session). The synthesis at 6.25 ns and the
-  edge limit left no such chain on a failing path (runs/grade160-2.rst).
+  Outcome (runs/grade160-2.rst): tried in runs 1 and 2 and taken out. In
+  run 2 the flow's own repair at global route ended at -0.467 ns (router's
+  parasitics); removing its 327 chained rebuffers and repairing again ended
+  at -0.525 ns, and the router then stopped (GRT-0229, an edge usage of
+  65,532: buffers removed inside an incremental routing session). After
+  detailed routing, one endpoint of run 2 failed, by 18 ps, on a path
+  without a rebuffer chain (runs/grade160-2.rst).
 
 Derotator and FFT datapaths (23 endpoints)
   The derotator's worst path starts at the state SRAM's read register
