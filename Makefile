@@ -332,8 +332,8 @@ signoff-160:
 	$(MAKE) --no-print-directory eco VARIANT=$(GRADE_VARIANT) || status=1; \
 	signoff run signoff/porthole_rx_160.toml --record || status=1; \
 	$(MAKE) --no-print-directory check-floorplan VARIANT=$(GRADE_VARIANT) || status=1; \
-	$(MAKE) --no-print-directory check-scan RESULTS=$(GRADE_RESULTS) REPORTS=$(GRADE_REPORTS) \
-		CHECKS_WORK=build/checks/grade160 || status=1; \
+	$(MAKE) --no-print-directory check-scan RESULTS=$(GRADE_RESULTS) \
+		REPORTS=$(WORK)/reports/ihp-sg13g2/porthole_rx/$(GRADE_VARIANT) CHECKS_WORK=build/checks/grade160 || status=1; \
 	$(MAKE) --no-print-directory check-xprop RESULTS=$(WORK)/results/ihp-sg13g2/porthole_rx/$(GRADE_VARIANT) \
 		CHECKS_WORK=build/checks/grade160 || status=1; \
 	$(MAKE) --no-print-directory check-clocks RESULTS=$(GRADE_RESULTS) CLOCKS_PERIOD=$(GRADE_PERIOD_NS) \
