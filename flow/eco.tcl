@@ -170,6 +170,10 @@ if {$setup_eco} {
   }
   repair_timing -setup -setup_margin $::env(PRX_ECO_SETUP_NS) -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_last_gasp -verbose
+  # Slew and capacitance on the extracted wires: the flow held them on its
+  # estimates, and one SRAM data input came out of routing 5 ps over its
+  # pin's limit in the grade's third run.
+  repair_design -verbose
   set swapped {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -197,6 +201,110 @@ if {$setup_eco} {
   }
 }
 
+# Open nets (the 160 MHz grade)
+# The router can write a wire whose pieces touch where extraction does not
+# join them: in the grade's second and third runs a spare tie net's stub to
+# one spare buffer's input continued the tie cell's own vertical wire at a T,
+# and both the flow's and sign-off's extraction left that input apart; the
+# same route came back when the net was routed again. Each load that the
+# extraction cut off (PRX_ECO_OPENS, net and instance) is mirrored in place
+# (same sites, its pins on the other side), so that the new route reaches it
+# from another side, and its nets are routed again.
+set mirrored {}
+if {[info exists ::env(PRX_ECO_OPENS)] && $::env(PRX_ECO_OPENS) ne ""} {
+  set channel [open $::env(PRX_ECO_OPENS)]
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign $line name load
+    if {$load eq ""} {
+      continue
+    }
+    set inst [$block findInst $load]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      utl::error FLW 968 "open net $name: load $load is not a cell that can be mirrored"
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set flip [dict create R0 MY MY R0 MX R180 R180 MX]
+    $inst setOrient [dict get $flip [$inst getOrient]]
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $x0 - [$box xMin]}] [expr {$y + $y0 - [$box yMin]}]
+    lappend mirrored $inst
+    utl::info FLW 969 "open net $name: $load mirrored to [$inst getOrient]"
+    puts $report "mirrored $load to [$inst getOrient] for the open net $name"
+  }
+  close $channel
+}
+
+# Spare flop clocks (the 160 MHz grade)
+# The tree builder clusters each spare flop with registers that can be far
+# away, and a spare flop 395 um from its leaf buffer saw a 208 ps clock edge
+# at the typical corner in the grade's third run (sign-off allows 150). Each
+# spare flop more than PRX_LEAF_DISTANCE_UM from its leaf buffer takes the
+# nearest leaf net of the ungated clk_dsp register trees (the band taps'
+# trees, which flow/clock_taps.tcl balances against each other), and both
+# nets are routed again. A spare flop's data input is tied, so no path
+# moves.
+set clock_rehomed {}
+if {$setup_eco && [info exists ::env(PRX_LEAF_DISTANCE_UM)]} {
+  set limit [expr {$::env(PRX_LEAF_DISTANCE_UM) * $dbu}]
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" ||
+        ![regexp {^clknet_(.*_)?leaf_([0-9]+_)?clock_tap_[a-z0-9]+_registers_net$} [$net getName]]} {
+      continue
+    }
+    set root registers
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict lappend leaves $root [list $net [$iterm getInst]]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match spare_*_flop_* [$inst getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {![regexp {^clknet_(.*_)?leaf_([0-9]+_)?clock_tap_[a-z0-9]+_registers_net$} [$net getName]] ||
+        ![dict exists $leaves registers]} {
+      continue
+    }
+    set root registers
+    set box [$inst getBBox]
+    set best_net $net
+    set best_distance -1
+    foreach leaf [dict get $leaves $root] {
+      lassign $leaf leaf_net driver
+      set driver_box [$driver getBBox]
+      set distance [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin])}]
+      if {$leaf_net eq $net} {
+        set own $distance
+      }
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best_distance $distance
+        set best_net $leaf_net
+      }
+    }
+    if {$own <= $limit || $best_net eq $net} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best_net
+    foreach name [list [$net getName] [$best_net getName]] {
+      if {$name ni $clock_rehomed} {
+        lappend clock_rehomed $name
+      }
+    }
+    utl::info FLW 970 [format "%s: clock from %s (%.0f um) to %s (%.0f um)" [$inst getName] [$net getName] \
+      [expr {$own / double($dbu)}] [$best_net getName] [expr {$best_distance / double($dbu)}]]
+    puts $report [format "spare flop %s clocked from %s, %.0f um, instead of %s, %.0f um" [$inst getName] \
+      [$best_net getName] [expr {$best_distance / double($dbu)}] [$net getName] [expr {$own / double($dbu)}]]
+  }
+}
+
 # Legalize the new cells only
 # Start cells stay locked until routing is done, so that antenna diodes too
 # go into free sites.
@@ -221,10 +329,11 @@ foreach inst [$block getInsts] {
 set rerouted {}
 if {[info exists ::env(PRX_ECO_OPENS)] && $::env(PRX_ECO_OPENS) ne ""} {
   set channel [open $::env(PRX_ECO_OPENS)]
-  foreach name [split [string trim [read $channel]] \n] {
-    if {$name eq ""} {
+  foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} {
       continue
     }
+    lassign $line name load
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       utl::error FLW 967 "open net $name is not in the database"
@@ -234,7 +343,12 @@ if {[info exists ::env(PRX_ECO_OPENS)] && $::env(PRX_ECO_OPENS) ne ""} {
   }
   close $channel
 }
-foreach inst [concat $added $resized $swapped] {
+foreach name $clock_rehomed {
+  if {$name ni $rerouted} {
+    lappend rerouted $name
+  }
+}
+foreach inst [concat $added $resized $swapped $mirrored] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $rerouted} {

@@ -2,9 +2,10 @@
 """List the nets of a SPEF whose resistor network leaves a pin apart from the driver.
 
 The flow's post-route ECO (flow/eco.tcl) routes these nets again. A net
-without a *RES section, or with one pin, is not judged. Prints one net name a
-line, then a summary line 'opens: N of M nets with resistors'. A line that
-can't be read stops the script with an error.
+without a *RES section, or with one pin, is not judged. Prints one line for
+each pin cut off from its driver: the net's name and the instance of that
+pin (nothing for a port), then a summary line 'opens: N of M nets with
+resistors'. A line that can't be read stops the script with an error.
 """
 import argparse
 import sys
@@ -31,6 +32,7 @@ def main():
     pins = []
     drivers = []
     parent = {}
+    count = [0]
 
     def close_net():
         nonlocal judged
@@ -42,8 +44,13 @@ def main():
         if not drivers:
             return
         root = find(parent, drivers[0])
-        if any(find(parent, pin) != root for pin in pins):
-            opens.append(names.get(net, net))
+        cut = [pin for pin in pins if find(parent, pin) != root]
+        if cut:
+            count[0] += 1
+        for pin in cut:
+            instance = pin.split(":")[0] if ":" in pin else None
+            load = names.get(instance, instance) if instance else ""
+            opens.append(f"{names.get(net, net)} {load}".rstrip())
 
     with open(args.spef) as handle:
         in_names = False
@@ -84,7 +91,7 @@ def main():
         print(name, file=out)
     if args.out:
         out.close()
-    print(f"opens: {len(opens)} of {judged} nets with resistors", file=sys.stderr if not args.out else sys.stdout)
+    print(f"opens: {count[0]} of {judged} nets with resistors", file=sys.stderr if not args.out else sys.stdout)
 
 
 if __name__ == "__main__":
