@@ -63,6 +63,9 @@ endif
 ifeq ($(PRX_GRADE),160)
 export PRX_SRAM_LEAD_NS = 0.45
 export PRX_LEAF_DISTANCE_UM = 150
+# The grade's post-route ECO sizes up the driver of any SRAM input whose
+# edge at the slow corner is over this (the macros' limit is 0.5952 ns).
+export PRX_ECO_SRAM_SLEW_NS = 0.565
 endif
 export REMOVE_ABC_BUFFERS = 1
 

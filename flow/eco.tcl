@@ -174,6 +174,34 @@ if {$setup_eco} {
   # estimates, and one SRAM data input came out of routing 5 ps over its
   # pin's limit in the grade's third run.
   repair_design -verbose
+  # SRAM input edges: each SRAM input whose edge at the slow corner is over
+  # PRX_ECO_SRAM_SLEW_NS (the macros' 0.5952 ns limit less a margin) gets
+  # its driver one size up. repair_design above, on its own wire estimate,
+  # left one at 0.5995 ns in the grade's third run, driven by a buf_1.
+  set upsized 0
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*" *] \
+      -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::env(PRX_ECO_SRAM_SLEW_NS)} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [[lindex $driver 0] instance]]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(.*_)([0-9]+)$} $master -> base size] &&
+        [[ord::get_db] findMaster ${base}[expr {2 * $size}]] ne "NULL"} {
+      replace_cell [$inst getName] ${base}[expr {2 * $size}]
+      incr upsized
+      utl::info FLW 984 [format "%s: %.4f ns at the slow corner, its driver %s from %s to %s" \
+        [get_full_name $pin] $slew [$inst getName] $master ${base}[expr {2 * $size}]]
+    } else {
+      utl::warn FLW 985 [format "%s: %.4f ns at the slow corner, driver %s (%s) has no larger size" \
+        [get_full_name $pin] $slew [$inst getName] $master]
+    }
+  }
   set swapped {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -220,7 +248,7 @@ if {[info exists ::env(PRX_ECO_OPENS)] && $::env(PRX_ECO_OPENS) ne ""} {
     }
     set inst [$block findInst $load]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-      utl::error FLW 968 "open net $name: load $load is not a cell that can be mirrored"
+      utl::error FLW 988 "open net $name: load $load is not a cell that can be mirrored"
     }
     set box [$inst getBBox]
     set x0 [$box xMin]
@@ -231,7 +259,7 @@ if {[info exists ::env(PRX_ECO_OPENS)] && $::env(PRX_ECO_OPENS) ne ""} {
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x + $x0 - [$box xMin]}] [expr {$y + $y0 - [$box yMin]}]
     lappend mirrored $inst
-    utl::info FLW 969 "open net $name: $load mirrored to [$inst getOrient]"
+    utl::info FLW 987 "open net $name: $load mirrored to [$inst getOrient]"
     puts $report "mirrored $load to [$inst getOrient] for the open net $name"
   }
   close $channel
@@ -298,7 +326,7 @@ if {$setup_eco && [info exists ::env(PRX_LEAF_DISTANCE_UM)]} {
         lappend clock_rehomed $name
       }
     }
-    utl::info FLW 970 [format "%s: clock from %s (%.0f um) to %s (%.0f um)" [$inst getName] [$net getName] \
+    utl::info FLW 986 [format "%s: clock from %s (%.0f um) to %s (%.0f um)" [$inst getName] [$net getName] \
       [expr {$own / double($dbu)}] [$best_net getName] [expr {$best_distance / double($dbu)}]]
     puts $report [format "spare flop %s clocked from %s, %.0f um, instead of %s, %.0f um" [$inst getName] \
       [$best_net getName] [expr {$best_distance / double($dbu)}] [$net getName] [expr {$own / double($dbu)}]]

@@ -89,7 +89,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$register eq "NULL"} {
-  utl::error FLW 972 "no idle_ack register"
+  utl::error FLW 992 "no idle_ack register"
 }
 set ahead [grade_idle_place::forward [[$block findBTerm idle_req] getNet]]
 set behind [grade_idle_place::backward [[$register findITerm D] getNet]]
@@ -100,7 +100,7 @@ dict for {name _} $ahead {
   }
 }
 if {![llength $names]} {
-  utl::error FLW 970 "no cell between idle_req and idle_ack's register"
+  utl::error FLW 990 "no cell between idle_req and idle_ack's register"
 }
 
 set pin_box [[lindex [[$block findBTerm idle_req] getBPins] 0] getBBox]
@@ -116,5 +116,5 @@ foreach name $names {
   $inst setLocation [expr {$x + $column * $step}] [expr {$y - $row * $step}]
   incr index
 }
-utl::info FLW 971 [format "%d cells of the idle handshake moved under idle_req (x %.1f um): %s" \
+utl::info FLW 991 [format "%d cells of the idle handshake moved under idle_req (x %.1f um): %s" \
   [llength $names] [expr {$x / double($dbu)}] $names]
