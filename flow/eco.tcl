@@ -278,16 +278,27 @@ set clock_rehomed {}
 if {$setup_eco && [info exists ::env(PRX_LEAF_DISTANCE_UM)]} {
   set limit [expr {$::env(PRX_LEAF_DISTANCE_UM) * $dbu}]
   set leaves [dict create]
+  # The SDC's fanout limit of 8 holds on clock nets too: a leaf that already
+  # drives 8 pins takes no spare flop.
+  set leaf_loads [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" ||
         ![regexp {^clknet_(.*_)?leaf_([0-9]+_)?clock_tap_[a-z0-9]+_registers_net$} [$net getName]]} {
       continue
     }
     set root registers
+    set driver NULL
+    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        dict lappend leaves $root [list $net [$iterm getInst]]
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
       }
+    }
+    if {$driver ne "NULL"} {
+      dict lappend leaves $root [list $net $driver]
+      dict set leaf_loads [$net getName] $loads
     }
   }
   foreach inst [$block getInsts] {
@@ -310,6 +321,8 @@ if {$setup_eco && [info exists ::env(PRX_LEAF_DISTANCE_UM)]} {
       set distance [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin])}]
       if {$leaf_net eq $net} {
         set own $distance
+      } elseif {[dict get $leaf_loads [$leaf_net getName]] >= 8} {
+        continue
       }
       if {$best_distance < 0 || $distance < $best_distance} {
         set best_distance $distance
@@ -321,6 +334,8 @@ if {$setup_eco && [info exists ::env(PRX_LEAF_DISTANCE_UM)]} {
     }
     $clock_pin disconnect
     $clock_pin connect $best_net
+    dict incr leaf_loads [$net getName] -1
+    dict incr leaf_loads [$best_net getName]
     foreach name [list [$net getName] [$best_net getName]] {
       if {$name ni $clock_rehomed} {
         lappend clock_rehomed $name
