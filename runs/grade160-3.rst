@@ -27,7 +27,8 @@ What changed from run 2
      same open; spare flops more than 150 um from their clock leaf taking
      the nearest leaf of the ungated clk_dsp register trees;
   3. the driver of any SRAM input over 0.565 ns at the slow corner one
-     size up.
+     size up;
+  4. a spare flop moving only to a leaf with fewer than 8 loads.
 
 What it gave
 ------------
@@ -63,4 +64,21 @@ What it gave
        clocks, parasitics and antenna pass; electrical fails on the same
        SRAM input, now 0.5995 ns
    * - ECO version 3
-     - see below
+     - the SRAM input's buf_1 driver became a buf_2; 13 spare flops on
+       nearer leaves. Sign-off: six clock leaves at fanout 9, over the
+       SDC's 8 (the spare flops had been added to full leaves)
+   * - ECO version 4 (``make signoff-160`` at 91bf730)
+     - round 1: 17 SRAM inputs given delay cells, ``place18810`` buf_1 to
+       buf_2, 2 cells with inputs swapped, the open load mirrored, 13 spare
+       flops on nearer leaves with room, 69 nets routed again, no antenna
+       round, the 223 clock nets with a rule keep their wires as written;
+       round 2: 4 SRAM inputs more, 7 nets. SRAM input hold 0.0606 ns at
+       worst in both modes (ECO PASS), no open net in the result.
+       Sign-off timing and antenna: **all pass**, setup +0.025 ns, hold
+       +0.036 ns (func), clock edges, fanout, slew and parasitics pass
+
+The ECO's setup step works on the start database's extraction, in a
+session of its own, so its slacks (+0.049 ns) differ from sign-off's
+(+0.025 ns) by the ECO's own wiring and the hold cells of its second
+round. The ECO's version 4 is the one in ``make signoff-160`` of release
+1.4 (runs/release-1.4.rst).
