@@ -19,6 +19,56 @@ from the metal ECO's database, the one signed off. Its LEF abstract is
 release 1.2's, byte for byte, so a chip floorplan built on release 1.2's
 abstract needs no change. The netlist, SPEF, Liberty and SDC are new.
 
+Speed grades
+------------
+
+The block comes in two grades of the same RTL, which read the same
+``revision`` (1) in ring status bits 80:77:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - clk_dsp
+     - Release and layout
+     - Views
+   * - 140 MHz
+     - 7.143 ns
+     - release 1.3: route-8 with the hold ECO and the metal ECO
+     - ``make views``
+   * - 160 MHz
+     - 6.25 ns
+     - release 1.4: its own layout from synthesis at 6.25 ns (variant
+       ``grade160``) with its post-route ECO (``grade160_eco``)
+     - ``make views-160``
+
+Both grades have the same outline (2,298.24 x 1,436.40 um), the same 122
+pins in the same order on the north edge, the same supply pins on
+TopMetal1 and the same LEF abstract (byte-equal, runs/release-1.4.rst), so either fits the same slot of
+a chip floorplan. Every other clock, port budget, mode and uncertainty is
+the same; the 160 MHz grade's SDC differs in clk_dsp's period and in the
+bounds on crossings and on the reset ports, which follow it: 6.1 ns
+instead of 7.0 ns. The grade's SDC and Liberty come from ``make
+views-160``, written and read back as release 1.3's are; the Liberty is
+timed with clk_dsp at 6.25 ns, and its SDC's first line names the period.
+The constraints in the repository take the grade's period from
+``PRX_DSP_PERIOD_NS`` (7.143 ns when it is unset).
+
+The 160 MHz grade's figures that a chip team uses differ from release
+1.3's (``make signoff-160`` of release 1.4):
+
+* workload power 77.88 mW at the typical corner (clock trees 17.97, flip-flops
+  32.59, macros 20.43, other logic 6.89 mW), against 75.50 mW at 140 MHz;
+  the ADC's sample rate sets the work, so only the clocked parts grow;
+* static IR drop 0.089% (1.07 mV);
+* mean clk_dsp arrival at the registers 2.045 ns at the slow corner (the
+  port budgets count from it), clk_adc 1.361, clk_sys 0.695, clk_ring
+  1.714 ns; port skew 0.186 ns;
+* setup slack +0.025 ns at the slow corner and hold +0.036 ns at the fast
+  corner in function mode: the grade has little setup margin, so a chip
+  that runs clk_dsp at 160 MHz should keep the clock's uncertainty within
+  the 200 ps that the SDC allows.
+
 Hand-off views
 --------------
 

@@ -195,6 +195,43 @@ its hold equalled function mode's. DRC is the router's count.
      - 1,120,414
      - 54.1%
 
+   * - :doc:`grade160-1` (160 MHz, :doc:`speed-1`)
+     - global route, stopped
+     - -0.28 (idle handshake, after the tree)
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+     - not read
+   * - :doc:`grade160-2`
+     - routed, timing group
+     - -0.018
+     - -0.018
+     - 0.036
+     - 0
+     - 0
+     - not read
+     - not read
+   * - :doc:`grade160-3`, ECO version 4
+     - ECO, timing group
+     - 0.025
+     - 0.000
+     - 0.036
+     - 0
+     - 0
+     - 1,167,920
+     - 55.6%
+   * - release 1.4 (:doc:`release-1.4`)
+     - ECO, whole sign-off
+     - 0.025
+     - 0.000
+     - 0.036
+     - 0
+     - 0
+     - 1,167,920
+     - 55.6%
+
 Cell area counts every standard cell, and utilization adds the 623,167 um2 of
 macros over the 3,220,567 um2 core. place-1 and place-2 ran on the RTL while
 it was landing, place-3 on the RTL of commit f694f50, and the later runs on
@@ -212,3 +249,7 @@ SRAM read registers at their pins. metal-eco-1, metal-eco-2 and release
 1.3 keep route-8's cells and change only wires, so their area is route-8's;
 ``routed_base_eco_metal.png`` is release 1.3's layout. The stop-restart
 results are in :doc:`stop-restart`.
+The grade160 runs time clk_dsp at 6.25 ns, the 160 MHz grade's period;
+grade160-3 and release 1.4 are the same layout (the clean clone rebuilt
+grade160-3's routed DEF exactly) with the same ECO, and
+``routed_grade160_eco.png`` is that layout.

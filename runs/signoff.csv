@@ -16,6 +16,23 @@ porthole_rx,setup_slack_ns,0.55255
 porthole_rx,synth_cells,105915
 porthole_rx,timed_endpoints,44358
 porthole_rx,wire_length_um,3.12541e+06
+porthole_rx_160,bench_cycles,789353
+porthole_rx_160,bench_frame_cycles,263
+porthole_rx_160,bench_stream_end_ns,4.90287e+06
+porthole_rx_160,bench_stream_start_ns,4.25896e+06
+porthole_rx_160,cell_area_um2,1.16792e+06
+porthole_rx_160,core_area_um2,3.22057e+06
+porthole_rx_160,die_area_um2,3.30119e+06
+porthole_rx_160,excepted_endpoints,4472
+porthole_rx_160,exceptions,40
+porthole_rx_160,hold_slack_ns,0.035561
+porthole_rx_160,max_delays_ns,6.1
+porthole_rx_160,period_ns,6.25
+porthole_rx_160,power_mw,77.8791
+porthole_rx_160,setup_slack_ns,0.025119
+porthole_rx_160,synth_cells,106107
+porthole_rx_160,timed_endpoints,44375
+porthole_rx_160,wire_length_um,3.1788e+06
 porthole_rx_eco,bench_cycles,690796
 porthole_rx_eco,bench_frame_cycles,263
 porthole_rx_eco,bench_stream_end_ns,4.90384e+06

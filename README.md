@@ -6,16 +6,117 @@ channels of 500 kHz with a polyphase FIR and a 32-point FFT, removes each
 channel's predicted Doppler with a chirp NCO, correlates every channel against
 the unique word that a burst preamble repeats four times, and reports each
 burst as a 64-bit event record on an AXI4-Stream port. It is one flat block,
-`porthole_rx`, on IHP SG13G2 at 140 MHz, with nine SRAM macros and four clocks
+`porthole_rx`, on IHP SG13G2 at 140 MHz and, in a second speed grade, at
+160 MHz, with nine SRAM macros and four clocks
 (clk_dsp, clk_adc, clk_sys, clk_ring) in two modes (func, shift).
 
-![routed layout](runs/routed_base_eco_metal.png)
+![routed layout of the 160 MHz grade](runs/routed_grade160_eco.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and ring registers are in [doc/interface.rst](doc/interface.rst), and the
 review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
-## Status: Release 1.3
+## Status: Release 1.4
+
+Release 1.4 is commit 91bf730: a second speed grade of the same block,
+clk_dsp at **160 MHz (6.25 ns)**, in a layout of its own built from
+synthesis at that period (runs/release-1.4.rst). It has release 1.3's RTL
+(`revision` reads 1 in both grades), outline, pins, pin order and every
+other clock, mode and budget. The 140 MHz grade stays release 1.3, built
+and signed off by `make signoff` as before.
+
+- `make signoff-160` on a clean clone with an empty build folder built the
+  grade (variant `grade160`), its post-route ECO (`grade160_eco`) and ran
+  the grade's sign-off (`signoff/porthole_rx_160.toml`) with every own
+  check: **SIGNOFF PASS** (28 checks passed; lock, frozen, rebuilt, levels,
+  faults and record not applicable), and every own check passed.
+- `signoff run signoff/porthole_rx_160.toml --release` on the same database:
+  **SIGNOFF PASS** (29 checks, record among them).
+- `make signoff` on a clean clone of the same commit: **SIGNOFF PASS** (30 checks) on a database whose DEF and
+  netlist equal release 1.3's by sha1, every own check passed.
+
+The grade's clone started at 8331626 and was fast-forwarded once, during
+its global route, to 91bf730, whose only flow change is in the post-route
+ECO, which ran later (runs/release-1.4.rst). Release 1.3's run was on a
+clone of 8331626; the file that differs at 91bf730 changes only code that
+the 140 MHz grade does not run.
+
+The two grades side by side (140 MHz: release 1.3's database as `make
+signoff` rebuilt it at 8331626; 160 MHz: the grade's release run;
+runs/release-1.4.rst has every row with its source):
+
+| Target | Limit | 140 MHz (release 1.3) | 160 MHz (release 1.4) | Source |
+|---|---|---|---|---|
+| Setup, slow corner, OCV | >= 0, both modes | +0.638 / +2.733 ns | +0.025 / +2.489 ns | sign-off slack (func / shift) |
+| Hold, fast corner | >= 0, both modes | +0.021 ns | +0.036 ns | sign-off slack |
+| Recovery, removal; release in one cycle | met | met | met (dsp recovery +1.863 ns at 6.25 ns) | sign-off, make check-clocks |
+| Crossing and reset port bounds | under one clk_dsp period | 7.0 ns | 6.1 ns | sign-off constrained |
+| Clock insertion (slow) | 2.7 ns | clk_dsp 2.245 | clk_dsp 2.278 | make check-clocks |
+| Clock skew | clk_dsp 0.6 ns, others 0.8 | clk_dsp 0.331 (registers) | clk_dsp 0.452 with the SRAMs counted | make check-clocks |
+| Clock edges (typical) | 150 ps | 115.2 ps | 144.3 ps | sign-off clocks |
+| SRAM input hold (fast) | 30 ps | 60.0 ps | 60.6 ps | make eco |
+| Workload power (typical) | 80 mW; 91 mW | 75.50 mW | 77.88 mW | sign-off power, goals |
+| Static IR drop | 3% | 0.074% | 0.089% | sign-off ir |
+| Frame cycles | 270 | 263 | 263 | bench |
+| Stop-restart | zero errors, RTL and netlist, seeds 1 to 3 | pass | pass at 6.25 ns | bench, gatesim, make check-seeds |
+| Coverage; mutants | 90%; 85% of 30, 70% of 20 | 99.5/98.7%; 90/85% | 99.5/98.7%; 86.7/80% | sign-off |
+| Outline, pins, order | release 1.3's | 2,298.24 x 1,436.40 um, 122 pins | the same | check_floorplan, sign-off |
+| Utilization | near 52% | 52.0% placed, 54.1% routed | 52.6% placed, 55.6% routed | check_floorplan, sign-off |
+| DRC, LVS, layers | 0, match, Metal2-5 and TopMetal1 | met | met | sign-off |
+| Spare cells | release 1.2's rule | 44 groups | 45 groups, same rule and kinds | spare_cells.txt |
+
+How the grade closes (runs/speed-1.rst, runs/grade160-1.rst to
+runs/grade160-3.rst): release 1.3's layout missed 6.25 ns by 0.255 ns on
+173 endpoints, through drive-1 cells on heavy nets and rebuffer chains.
+The grade synthesizes at 6.25 ns, holds every net's edge to 0.6 ns in the
+flow, moves the idle handshake's AND tree under its pins (synthesis put
+the late `idle_req` at its far end), delays the SRAM clocks to within
+0.45 ns of the latest register so that clk_dsp's skew with the SRAMs counted
+meets 0.6 ns, and moves clock leaf buffers that the tree builder legalized
+across a macro row to their registers. Its post-route ECO repairs SRAM
+input hold, sizes and swaps inputs for setup on the extracted wires, holds
+SRAM input edges to the macros' limit, mirrors a spare cell that the
+router's wire left apart in extraction, and moves far spare flops to a
+nearer clock leaf.
+
+Closed: the 160 MHz grade at its targets (above), with its own sign-off
+configuration and power goal, `make signoff-160` and `make views-160`;
+release 1.3 unchanged.
+
+Open, none of them a sign-off item (signoff/pending is empty):
+
+- The grade's setup margin is small: +0.025 ns at the slow corner. Its
+  worst path is the FFT butterfly's ripple carry into `a_write_data[11]`,
+  which also runs through ten rebuffers in a row from the flow's repair at
+  global route; a second path (crossbar frame history to a lane's report,
+  +0.22 ns) has fifteen. Removing the chains at global route was tried
+  and made setup worse and stopped the router (runs/grade160-2.rst); they
+  are listed, not mended.
+- The SRAM read paths gave up most of their early clock for the skew
+  target: +0.13 ns at worst at 6.25 ns where release 1.3's layout had
+  +0.76 ns (runs/grade160-2.rst).
+- The spare cells follow release 1.2's rule (about 1% of placed cells),
+  which gives 45 groups for the grade's cells, not 44.
+- The router wrote one spare tie net whose extraction leaves a pin apart
+  although the shapes touch; routing it again gave the same wire. The ECO
+  mirrors that spare buffer in place so that the new route reaches it from
+  the other side (`scripts/spef_opens.py` finds such nets; the cause in the
+  router or the extractor was not found).
+- 13 spare flops take their clock from a nearer leaf in the ECO, and the
+  idle handshake's logic is placed by a script after global placement,
+  since synthesis does not see `idle_req`'s late arrival.
+- Release 1.3's clk_dsp skew with its SRAM clock pins counted is 0.920 ns
+  (runs/speed-1.rst); release 1.3's own target counted registers only and
+  it is unchanged.
+- Carried over from release 1.3: T1 (revision at bits 80:77 and short
+  loads), T6 (a flagged record lost uncounted on an event FIFO clear),
+  `drop_write` sweeps only an idle drop at the nominal period, the drop
+  flag's 0.785 ns edge, clock gating not done, DRT-1010, ECO wire spacing
+  next to clock wires, two mutants without a specification-backed test,
+  stop_restart charging an error to the last stop, and the bench's time
+  under load.
+
+## Release 1.3 (the 140 MHz grade)
 
 Release 1.3 is commit a15e362: release 1.2's layout with two functional
 changes made in metal and vias alone, using two of release 1.2's spare
@@ -120,12 +221,16 @@ Open, none of them a sign-off item (signoff/pending is empty):
 
 | Release | Commit | Layout | Verdicts | Record |
 |---|---|---|---|---|
+| 1.4 (160 MHz grade) | 91bf730 | grade160 (runs grade160-1 to -3) with its post-route ECO | `make signoff-160` SIGNOFF PASS, `--release` SIGNOFF PASS | runs/release-1.4.rst |
 | 1.3 | a15e362 | release 1.2's, with the metal ECO | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS | runs/release-1.3.rst |
 | 1.2 | 8edae5f | route-8 with the hold ECO | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS | runs/release-1.2.rst |
 | 1.1 | e5bed51 | route-6 with the hold ECO (eco-1) | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS | runs/release-1.1.rst |
 | 1.0 | 36fea10 | route-6 | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS | runs/release-1.0.rst |
 
-Releases 1.0 to 1.2 stay buildable from their commits. Release 1.2's
+Release 1.3 is the 140 MHz grade and release 1.4 the 160 MHz grade; both
+build from release 1.4's commit (`make signoff` and `make signoff-160`),
+and release 1.3 from its own commit too. Releases 1.0 to 1.2 stay buildable
+from their commits. Release 1.2's
 `make signoff` builds route-8 and its hold ECO, which release 1.3's own
 `make signoff` rebuilds too, from eco/release-1.2/rtl. Release 1.1's
 `make signoff` rebuilds route-6 and its ECO (eco-1), and release 1.0's
@@ -157,7 +262,16 @@ shift through all eight chains (`make check-scan`), the four-state reset run
 for all four resets in both modes at both corners (`make check-clocks`), and
 the stop_restart run on the routed netlist with stimulus seeds 2 and 3
 (`make check-seeds`). It takes about two and a half hours (124
-minutes for release 1.3) and is not part of CI. `make views` builds the
+minutes for release 1.3) and is not part of CI. `make signoff-160` builds the 160 MHz grade from a clean checkout: the
+flow (variant grade160) to GDS, its post-route ECO (`make eco
+VARIANT=grade160`: SRAM input hold as above, and in the grade's first round
+setup sizing and input swaps, SRAM input edges, open nets and spare flop
+clocks), the sign-off run of `signoff/porthole_rx_160.toml` with
+`--record`, and the own checks on the ECO's database at 6.25 ns: floorplan,
+scan, four-state reset, clocks (with the SRAM clock pins counted in
+clk_dsp's skew) and stop_restart with seeds 2 and 3 on the routed netlist
+and 1 to 3 on the RTL. `make views-160` writes the grade's views and `make
+compare-lef-160` holds its LEF abstract against release 1.3's. `make views` builds the
 hand-off views from the metal ECO's database, including the pin order file
 and its check against the interface, `make compare-lef` holds its LEF
 abstract to release 1.2's, and `make check-faults` shows the project's own
@@ -179,10 +293,11 @@ NumPy. Build products go to `build/`, which is never committed.
 | tb/ | the top-level testbench `porthole_rx_tb` and its runs |
 | model/ | the bit-exact reference model and the generator of tests/cases |
 | tests/ | generated cases, and planted faults for the project's own checks |
-| constraints/ | SDC for the func and shift modes |
+| constraints/ | SDC for the func and shift modes, clk_dsp's period from `PRX_DSP_PERIOD_NS` (7.143 ns when unset) |
 | flow/ | ORFS configuration and the floorplan, pin, grid, scan, clock and repair hooks |
 | scripts/ | the project's own checks and the CI script |
-| signoff/ | sign-off configurations (the flow's, the hold ECO's and release 1.3's metal ECO's), the locked limits and the open items |
+| signoff/ | sign-off configurations (the part both grades share, the 140 MHz grade's with its hold ECO's and release 1.3's metal ECO's, and the 160 MHz grade's), the locked limits and the open items |
+| designs/ | the 160 MHz grade's design file (clk_dsp at 6.25 ns, the same RTL, bench and runs) |
 | eco/ | release 1.2's versions of the RTL files that release 1.3 changed, which the base layers are built from, and the checksums of release 1.2's database |
 | doc/ | specification, interface, floorplan, integration notes, design review |
 | runs/ | the record of flow runs, with report excerpts and layout pictures |
