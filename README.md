@@ -32,8 +32,9 @@ and signed off by `make signoff` as before.
   faults and record not applicable), and every own check passed.
 - `signoff run signoff/porthole_rx_160.toml --release` on the same database:
   **SIGNOFF PASS** (29 checks, record among them).
-- `make signoff` on a clean clone of the same commit: **SIGNOFF PASS** (30 checks) on a database whose DEF and
-  netlist equal release 1.3's by sha1, every own check passed.
+- `make signoff` on a clean clone of 8331626: **SIGNOFF PASS** (30 checks)
+  on a database whose DEF and netlist equal release 1.3's by sha1, and every
+  own check passed.
 
 The grade's clone started at 8331626 and was fast-forwarded once, during
 its global route, to 91bf730, whose only flow change is in the post-route
