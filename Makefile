@@ -15,11 +15,17 @@ BASE_RTL = $(wildcard eco/release-1.2/rtl/*.sv)
 BASE_VERILOG = $(sort $(filter-out $(addprefix rtl/,$(notdir $(BASE_RTL))),$(wildcard rtl/*.sv)) $(BASE_RTL))
 # The 160 MHz grade (variants grade160*, release 1.4) is built from release
 # 1.3's RTL, rtl/ alone.
-variant_verilog = $(if $(filter rtl_1_3 grade160%,$(1)),$(sort $(wildcard rtl/*.sv)),$(BASE_VERILOG))
+# Release 1.5's one layout (variants dual*) is built from it too, with a
+# configuration of its own, flow/dual.mk.
+variant_verilog = $(if $(filter rtl_1_3 grade160% dual%,$(1)),$(sort $(wildcard rtl/*.sv)),$(BASE_VERILOG))
+variant_config = $(if $(filter dual%,$(1)),flow/dual.mk,flow/config.mk)
 FLOW_VERILOG = $(call variant_verilog,$(VARIANT))
+# Variants closed at 6.25 ns, whose post-route ECO also repairs setup
+FAST_VARIANTS = grade160% dual%
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) VERILOG_FILES="$(FLOW_VERILOG)"
+	DESIGN_CONFIG=$(call variant_config,$(VARIANT)) WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
+	VERILOG_FILES="$(FLOW_VERILOG)"
 
 .PHONY: synth floorplan place cts route final eco check-eco-faults views signoff check-place report-place \
 	report-cts report-route picture picture-routed check-floorplan check-floorplan-fault \
@@ -61,11 +67,12 @@ ECO_RESULTS = $(WORK)/results/ihp-sg13g2/porthole_rx/$(ECO_VARIANT)
 ECO_REPORTS = $(WORK)/reports/ihp-sg13g2/porthole_rx/$(ECO_VARIANT)
 ECO_HOLD_NS = 0.060
 # The 160 MHz grade's first round also sizes up cells on paths under this
-# setup slack (flow/eco.tcl); release 1.3's ECO repairs hold alone.
-ECO_SETUP_NS = 0.050
+# setup slack (flow/eco.tcl); release 1.3's ECO repairs hold alone. The one
+# layout keeps its hand-off margin of 0.1 ns with 50 ps over it.
+ECO_SETUP_NS = $(if $(filter dual%,$(VARIANT)),0.150,0.050)
 ECO_DELAY_CELL = sg13g2_dlygate4sd1_1
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(ECO_VARIANT) \
+	DESIGN_CONFIG=$(call variant_config,$(ECO_VARIANT)) WORK_HOME=$(WORK) FLOW_VARIANT=$(ECO_VARIANT) \
 	VERILOG_FILES="$(call variant_verilog,$(ECO_VARIANT))"
 .PHONY: eco-slack eco-round check-eco picture-eco
 eco: final
@@ -82,20 +89,20 @@ eco: final
 			ECO_TABLES=round_1 || exit 1; \
 	fi
 	$(MAKE) --no-print-directory check-eco
-	$(if $(filter grade160%,$(VARIANT)),python3 scripts/spef_opens.py \
+	$(if $(filter $(FAST_VARIANTS),$(VARIANT)),python3 scripts/spef_opens.py \
 		$(ECO_REPORTS)/sram_after_func_nominal.spef --out $(ECO_REPORTS)/opens_after.txt && \
 		test ! -s $(ECO_REPORTS)/opens_after.txt)
 
 # One round: repair, finish the database and time the SRAM inputs again
 eco-round:
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb
-	$(if $(filter grade160%,$(VARIANT)),python3 scripts/spef_opens.py \
+	$(if $(filter $(FAST_VARIANTS),$(VARIANT)),python3 scripts/spef_opens.py \
 		$(ECO_REPORTS)/sram_$(if $(filter round_1,$(ECO_TABLES)),after,$(ECO_TABLES))_func_nominal.spef \
 		--out $(ECO_REPORTS)/opens_$(ECO_ROUND).txt)
 	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco_$(ECO_ROUND) PRX_ECO_FROM=$(ECO_FROM) \
 		PRX_ECO_TABLES="$(ECO_REPORTS)/sram_$(ECO_TABLES)_func.tsv $(ECO_REPORTS)/sram_$(ECO_TABLES)_shift.tsv" \
 		PRX_ECO_ROUND=$(ECO_ROUND) PRX_ECO_HOLD_NS=$(ECO_HOLD_NS) PRX_ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
-		$(if $(filter grade160%,$(VARIANT)),PRX_ECO_SETUP_NS=$(ECO_SETUP_NS) \
+		$(if $(filter $(FAST_VARIANTS),$(VARIANT)),PRX_ECO_SETUP_NS=$(ECO_SETUP_NS) \
 		PRX_ECO_OPENS=$(ECO_REPORTS)/opens_$(ECO_ROUND).txt) NUM_CORES=8 > /dev/null
 	@cat $(ECO_REPORTS)/eco_$(ECO_ROUND).rpt || { echo "eco: no report of round $(ECO_ROUND)"; exit 1; }
 	@test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "eco: round $(ECO_ROUND) wrote no database"; exit 1; }
@@ -241,7 +248,7 @@ VIEWS_RESULTS = $(WORK)/results/ihp-sg13g2/porthole_rx/$(VIEWS_VARIANT)
 VIEWS_REPORTS = $(WORK)/reports/ihp-sg13g2/porthole_rx/$(VIEWS_VARIANT)
 VIEWS = $(VIEWS_RESULTS)/views
 ORFS_VIEWS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VIEWS_VARIANT) \
+	DESIGN_CONFIG=$(call variant_config,$(VIEWS_VARIANT)) WORK_HOME=$(WORK) FLOW_VARIANT=$(VIEWS_VARIANT) \
 	VERILOG_FILES="$(call variant_verilog,$(VIEWS_VARIANT))"
 views:
 	@test -f $(VIEWS_RESULTS)/6_final.odb || \
@@ -283,13 +290,14 @@ check-pin-order:
 check-pin-order-faults:
 	python3 tests/faults/pin_order_faults.py --results $(VIEWS_RESULTS) --work build/checks/faults/pin_order
 
-# Sign-off from a clean checkout: the base layers from release 1.2's RTL to
-# GDS, the hold ECO, which is release 1.2's signed-off database and must equal
-# it, release 1.3's RTL synthesized, the metal ECO, then the metal ECO's
-# sign-off run, which also compares its database with release 1.2's, and the
-# project's own checks on the patched database. Every check runs even after a
-# failure, and any failure fails the target.
-signoff:
+# Release 1.3 from a clean checkout: the base layers from release 1.2's RTL
+# to GDS, the hold ECO, which is release 1.2's signed-off database and must
+# equal it, release 1.3's RTL synthesized, the metal ECO, then the metal
+# ECO's sign-off run, which also compares its database with release 1.2's,
+# and the project's own checks on the patched database. Every check runs
+# even after a failure, and any failure fails the target.
+.PHONY: signoff-1.3 signoff-1.4
+signoff-1.3:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory clean-flow VARIANT=rtl_1_3
 	$(MAKE) --no-print-directory final
@@ -316,15 +324,15 @@ signoff:
 # grade160 (flow/config.mk sets the grade's period and steps from the name),
 # its post-route ECO grade160_eco (the hold ECO at SRAM inputs above), the
 # grade's sign-off run, and every own check on the ECO's database at the
-# grade's period. Release 1.3 stays as make signoff builds it.
+# grade's period. Release 1.3 stays as make signoff-1.3 builds it.
 GRADE_VARIANT = grade160
 GRADE_ECO_VARIANT = $(GRADE_VARIANT)_eco
 GRADE_DESIGN = designs/porthole_rx_160.json
 GRADE_PERIOD_NS = 6.25
 GRADE_RESULTS = $(WORK)/results/ihp-sg13g2/porthole_rx/$(GRADE_ECO_VARIANT)
 GRADE_REPORTS = $(WORK)/reports/ihp-sg13g2/porthole_rx/$(GRADE_ECO_VARIANT)
-.PHONY: signoff-160 views-160 compare-lef-160 picture-160 report-route-160
-signoff-160:
+.PHONY: views-160 compare-lef-160 picture-160 report-route-160
+signoff-1.4:
 	$(MAKE) --no-print-directory clean-flow VARIANT=$(GRADE_VARIANT)
 	rm -rf $(GRADE_RESULTS) $(GRADE_REPORTS)
 	$(MAKE) --no-print-directory final VARIANT=$(GRADE_VARIANT)
@@ -390,3 +398,86 @@ ci:
 	bash scripts/ci.sh
 
 include scripts/checks.mk
+
+# Release 1.5: one layout for both speed grades
+# Release 1.3's RTL, outline, pins and pin order in one layout, built and
+# closed at 6.25 ns (flow/dual.mk): the variant dual and its post-route ECO
+# dual_eco, as the 160 MHz grade's. The same database is signed off at 160
+# and at 140 MHz, each in a configuration of its own, and every own check
+# runs at each grade's period: floorplan, scan and four-state reset once,
+# clocks with the SRAM clock pins counted in clk_dsp's skew, and the
+# stop_restart seeds on the routed netlist and on the RTL. At 160 MHz the
+# setup slack must keep the hand-off margin of 0.1 ns, and no path near
+# the worst may run through a chain of single-load buffers
+# (scripts/check_margin.py). The two sign-off runs start five minutes
+# apart, since each rewrites runs/signoff.csv at its end. Every check runs
+# even after a failure, and any failure fails the target.
+DUAL_VARIANT = dual
+DUAL_ECO_VARIANT = $(DUAL_VARIANT)_eco
+DUAL_RESULTS = $(WORK)/results/ihp-sg13g2/porthole_rx/$(DUAL_ECO_VARIANT)
+DUAL_REPORTS = $(WORK)/reports/ihp-sg13g2/porthole_rx/$(DUAL_ECO_VARIANT)
+DUAL_SYNTH = $(WORK)/results/ihp-sg13g2/porthole_rx/$(DUAL_VARIANT)
+DUAL_MARGIN_NS = 0.10
+# grade, design file and clk_dsp period
+DUAL_GRADES = 160:designs/porthole_rx_160.json:6.25 140:design.json:7.143
+.PHONY: signoff signoff-dual check-dual-own chains check-margin check-margin-faults
+signoff:
+	$(MAKE) --no-print-directory clean-flow VARIANT=$(DUAL_VARIANT)
+	rm -rf $(DUAL_RESULTS) $(DUAL_REPORTS)
+	$(MAKE) --no-print-directory final VARIANT=$(DUAL_VARIANT)
+	@status=0; \
+	$(MAKE) --no-print-directory eco VARIANT=$(DUAL_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory signoff-dual || status=1; \
+	exit $$status
+
+# Both sign-off runs on the built database, and the own checks beside them
+signoff-dual:
+	@mkdir -p build/checks/dual
+	@status=0; \
+	for grade in 160 140; do \
+		{ signoff run signoff/porthole_rx_dual_$$grade.toml --record > build/checks/dual/signoff_$$grade.log 2>&1; \
+			echo $$? > build/checks/dual/signoff_$$grade.status; } & \
+		test $$grade = 140 || sleep 300; \
+	done; \
+	$(MAKE) --no-print-directory check-dual-own || status=1; \
+	wait; \
+	for grade in 160 140; do \
+		echo "=== sign-off at $$grade MHz"; tail -n 60 build/checks/dual/signoff_$$grade.log; \
+		test "$$(cat build/checks/dual/signoff_$$grade.status 2> /dev/null)" = 0 || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-margin || status=1; \
+	exit $$status
+
+check-dual-own:
+	@status=0; \
+	$(MAKE) --no-print-directory check-floorplan VARIANT=$(DUAL_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory check-scan RESULTS=$(DUAL_RESULTS) \
+		REPORTS=$(WORK)/reports/ihp-sg13g2/porthole_rx/$(DUAL_VARIANT) CHECKS_WORK=build/checks/dual || status=1; \
+	$(MAKE) --no-print-directory check-xprop RESULTS=$(DUAL_SYNTH) CHECKS_WORK=build/checks/dual || status=1; \
+	for entry in $(DUAL_GRADES); do \
+		grade=$${entry%%:*}; rest=$${entry#*:}; design=$${rest%%:*}; period=$${rest#*:}; \
+		echo "=== own checks at $$grade MHz (clk_dsp $$period ns)"; \
+		$(MAKE) --no-print-directory check-clocks RESULTS=$(DUAL_RESULTS) CLOCKS_PERIOD=$$period \
+			CLOCKS_MACROS=clk_dsp CHECKS_WORK=build/checks/dual_$$grade || status=1; \
+		$(MAKE) --no-print-directory check-seeds RESULTS=$(DUAL_RESULTS) SEEDS_DESIGN=$$design \
+			CHECKS_WORK=build/checks/dual_$$grade || status=1; \
+		python3 scripts/check_seeds.py --rtl $(sort $(wildcard rtl/*.sv)) --seeds 1 2 3 --design $$design \
+			--work build/checks/dual_$$grade/seeds_rtl || status=1; \
+	done; \
+	exit $$status
+
+# Single-load buffer chains of one stage's database (CHAINS_STAGE), func mode
+CHAINS_STAGE ?= 6_final
+chains:
+	@rm -f $(REPORTS)/$(CHAINS_STAGE)_chains.txt
+	$(ORFS) run RUN_SCRIPT=flow/report_chains.tcl RUN_LOG_NAME_STEM=chains_$(CHAINS_STAGE) \
+		PRX_STAGE=$(CHAINS_STAGE) > /dev/null
+	@cat $(REPORTS)/$(CHAINS_STAGE)_chains.txt
+
+check-margin:
+	$(MAKE) --no-print-directory chains VARIANT=$(DUAL_ECO_VARIANT) CHAINS_STAGE=6_final
+	python3 scripts/check_margin.py --report build/signoff/porthole_rx_dual_160/report.json \
+		--chains $(DUAL_REPORTS)/6_final_chains.txt --min $(DUAL_MARGIN_NS)
+
+check-margin-faults:
+	python3 tests/faults/margin_faults.py --work build/checks/faults/margin
