@@ -8,25 +8,24 @@ include flow/config.mk
 export PRX_GRADE = 160
 export PRX_DSP_PERIOD_NS = 6.25
 
-# Synthesis
-# The area script maps the butterfly's and the frame counter's adders as
-# ripple chains (release 1.4's worst path spends 3.0 ns in one), and ABC's
-# delay target reaches neither script, since neither has a {D} in it. The
-# speed script maps for delay first and recovers area after.
-export ABC_AREA = 0
+# Synthesis as release 1.4's: the area script. ABC's delay target reaches
+# neither of the flow's scripts (neither has a {D} in it), and the speed
+# script left placement at -1.053 ns against -0.469 (runs/onelayout-2.rst).
 export ABC_CLOCK_PERIOD_IN_PS = 6250
 
 # Edges held to a tenth of the period from placement repair on
 # (flow/grade_resize.tcl and flow/post_cts.tcl), as in release 1.4
 export PRX_FLOW_MAX_SLEW_NS = 0.6
 export PRE_RESIZE_TCL = flow/grade_resize.tcl
-export POST_GLOBAL_PLACE_TCL = flow/grade_global_place.tcl
+# The idle handshake under its pins, as in release 1.4, and the frame
+# counter's increment beside the frame input (flow/frame_counter_place.tcl)
+export POST_GLOBAL_PLACE_TCL = flow/dual_global_place.tcl
 
 # Clock tree
-# The SRAM clocks lead the latest clk_dsp register by at most 0.5 ns, so
+# The SRAM clocks lead the latest clk_dsp register by at most 0.55 ns, so
 # clk_dsp's skew with the SRAM clock pins counted stays under 0.6 ns in
 # both grades and the SRAM read paths keep their lead.
-export PRX_SRAM_LEAD_NS = 0.5
+export PRX_SRAM_LEAD_NS = 0.55
 export PRX_LEAF_DISTANCE_UM = 150
 
 # Global route
