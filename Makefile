@@ -236,47 +236,63 @@ picture-routed: final
 	@ls -l runs/routed_$(VARIANT).png
 
 # Hand-off views: GDS, LEF abstract, netlist, SPEF and Liberty for each
-# corner, SDC for each mode, and the pin order, all from the signed-off
-# database, which is the metal ECO's (VIEWS_VARIANT=base_eco gives release
-# 1.2's). Every Liberty file comes from a session that loads its corner
-# alone. Each SDC is read back into a fresh session with the delivered
-# netlist and must time exactly as the session that wrote it, and the pin
-# order is checked against the interface. The database is built first where
-# it is missing.
-VIEWS_VARIANT ?= $(METAL_VARIANT)
+# corner, SDC for each mode, and the pin order, all from a signed-off
+# database: release 1.5's one layout by default (its post-route ECO,
+# dual_eco), or VIEWS_VARIANT=base_eco_metal for release 1.3 (make
+# views-1.3), grade160_eco for release 1.4 (make views-1.4), base_eco for
+# release 1.2. The one layout writes the SDC and Liberty of each grade
+# under the grade's suffix (_160 and _140), timed at its clk_dsp period,
+# and one GDS, LEF, netlist and SPEF for both. Every Liberty file comes
+# from a session that loads its corner alone. Each SDC is read back into a
+# fresh session with the delivered netlist and must time exactly as the
+# session that wrote it, and the pin order is checked against the
+# interface. The database is built first where it is missing.
+VIEWS_VARIANT ?= $(DUAL_ECO_VARIANT)
 VIEWS_RESULTS = $(WORK)/results/ihp-sg13g2/porthole_rx/$(VIEWS_VARIANT)
 VIEWS_REPORTS = $(WORK)/reports/ihp-sg13g2/porthole_rx/$(VIEWS_VARIANT)
 VIEWS = $(VIEWS_RESULTS)/views
+# suffix:period of each grade's SDC and Liberty; ":" writes one set at the
+# variant's own period
+VIEWS_GRADES = $(if $(filter dual%,$(VIEWS_VARIANT)),_160:6.25 _140:7.143,:)
 ORFS_VIEWS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(call variant_config,$(VIEWS_VARIANT)) WORK_HOME=$(WORK) FLOW_VARIANT=$(VIEWS_VARIANT) \
 	VERILOG_FILES="$(call variant_verilog,$(VIEWS_VARIANT))"
+.PHONY: views-1.3 views-1.4
 views:
-	@test -f $(VIEWS_RESULTS)/6_final.odb || \
-		$(MAKE) --no-print-directory $(if $(filter $(ECO_VARIANT),$(VIEWS_VARIANT)),eco,metal-eco)
+	@test -f $(VIEWS_RESULTS)/6_final.odb || $(MAKE) --no-print-directory \
+		$(if $(filter dual%,$(VIEWS_VARIANT)),eco VARIANT=$(DUAL_VARIANT),$(if $(filter $(ECO_VARIANT),$(VIEWS_VARIANT)),eco,metal-eco))
 	@rm -rf $(VIEWS) $(VIEWS_REPORTS)/views_*
-	@for view in layout:lef func:sdc shift:sdc slow:lib typ:lib fast:lib; do \
-		name=$${view%:*}; \
-		file=$(VIEWS)/porthole_rx$$(test $$name = layout || echo _$$name).$${view#*:}; \
-		$(ORFS_VIEWS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$name \
-			PRX_VIEW=$$name > /dev/null; \
-		test -s $$file || { echo "views: $$file was not written"; exit 1; }; \
-	done
-	@for mode in func shift; do \
-		$(ORFS_VIEWS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_readback_$$mode \
-			PRX_VIEW=readback_$$mode > /dev/null; \
-		tail -n 3 $(VIEWS_REPORTS)/views_readback_$$mode.rpt 2> /dev/null; \
-		tail -n 1 $(VIEWS_REPORTS)/views_readback_$$mode.rpt 2> /dev/null | grep -qx PASS || exit 1; \
+	@$(ORFS_VIEWS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_layout PRX_VIEW=layout > /dev/null
+	@test -s $(VIEWS)/porthole_rx.lef || { echo "views: $(VIEWS)/porthole_rx.lef was not written"; exit 1; }
+	@for grade in $(VIEWS_GRADES); do \
+		suffix=$${grade%%:*}; period=$${grade#*:}; \
+		for view in func:sdc shift:sdc slow:lib typ:lib fast:lib; do \
+			name=$${view%:*}; \
+			file=$(VIEWS)/porthole_rx_$$name$$suffix.$${view#*:}; \
+			$(ORFS_VIEWS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$name$$suffix \
+				PRX_VIEW=$$name PRX_VIEW_SUFFIX=$$suffix $${period:+PRX_DSP_PERIOD_NS=$$period} > /dev/null; \
+			test -s $$file || { echo "views: $$file was not written"; exit 1; }; \
+		done; \
+		for mode in func shift; do \
+			$(ORFS_VIEWS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_readback_$$mode$$suffix \
+				PRX_VIEW=readback_$$mode PRX_VIEW_SUFFIX=$$suffix $${period:+PRX_DSP_PERIOD_NS=$$period} > /dev/null; \
+			tail -n 3 $(VIEWS_REPORTS)/views_readback_$$mode$$suffix.rpt 2> /dev/null; \
+			tail -n 1 $(VIEWS_REPORTS)/views_readback_$$mode$$suffix.rpt 2> /dev/null | grep -qx PASS || exit 1; \
+		done; \
 	done
 	@$(ORFS_VIEWS) run RUN_SCRIPT=flow/pin_order.tcl RUN_LOG_NAME_STEM=views_pins > /dev/null
 	python3 scripts/check_pin_order.py --pins $(VIEWS)/porthole_rx_pins.csv --interface doc/interface.rst
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/porthole_rx.gds
 	@ls -l $(VIEWS)
 
+views-1.3:
+	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(METAL_VARIANT)
+
 # A metal-only change keeps the block's abstract: release 1.3's LEF must
 # equal release 1.2's, written from the hold ECO's database the same way.
 .PHONY: compare-lef
 compare-lef:
-	@test -s $(METAL_RESULTS)/views/porthole_rx.lef || $(MAKE) --no-print-directory views
+	@test -s $(METAL_RESULTS)/views/porthole_rx.lef || $(MAKE) --no-print-directory views-1.3
 	rm -rf $(ECO_RESULTS)/views
 	$(ORFS_ECO) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_layout PRX_VIEW=layout > /dev/null
 	cmp $(ECO_RESULTS)/views/porthole_rx.lef $(METAL_RESULTS)/views/porthole_rx.lef
@@ -331,7 +347,7 @@ GRADE_DESIGN = designs/porthole_rx_160.json
 GRADE_PERIOD_NS = 6.25
 GRADE_RESULTS = $(WORK)/results/ihp-sg13g2/porthole_rx/$(GRADE_ECO_VARIANT)
 GRADE_REPORTS = $(WORK)/reports/ihp-sg13g2/porthole_rx/$(GRADE_ECO_VARIANT)
-.PHONY: views-160 compare-lef-160 picture-160 report-route-160
+.PHONY: compare-lef-160 picture-160 report-route-160
 signoff-1.4:
 	$(MAKE) --no-print-directory clean-flow VARIANT=$(GRADE_VARIANT)
 	rm -rf $(GRADE_RESULTS) $(GRADE_REPORTS)
@@ -352,16 +368,16 @@ signoff-1.4:
 		--work build/checks/grade160/seeds_rtl || status=1; \
 	exit $$status
 
-# The grade's hand-off views, as make views writes release 1.3's
-views-160:
+# The grade's hand-off views, as make views-1.3 writes release 1.3's
+views-1.4:
 	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(GRADE_ECO_VARIANT) ECO_VARIANT=$(GRADE_ECO_VARIANT) \
 		VARIANT=$(GRADE_VARIANT)
 
 # The grade's LEF abstract against release 1.3's, each written by make
 # views; each is built first where it is missing.
 compare-lef-160:
-	@test -s $(METAL_RESULTS)/views/porthole_rx.lef || $(MAKE) --no-print-directory views
-	@test -s $(GRADE_RESULTS)/views/porthole_rx.lef || $(MAKE) --no-print-directory views-160
+	@test -s $(METAL_RESULTS)/views/porthole_rx.lef || $(MAKE) --no-print-directory views-1.3
+	@test -s $(GRADE_RESULTS)/views/porthole_rx.lef || $(MAKE) --no-print-directory views-1.4
 	diff $(METAL_RESULTS)/views/porthole_rx.lef $(GRADE_RESULTS)/views/porthole_rx.lef
 	@echo "compare-lef-160: the 160 MHz grade's LEF abstract equals release 1.3's"
 
@@ -481,3 +497,15 @@ check-margin:
 
 check-margin-faults:
 	python3 tests/faults/margin_faults.py --work build/checks/faults/margin
+
+# The one layout's LEF abstract against release 1.3's, each written by its
+# views target and built first where it is missing
+.PHONY: compare-lef-dual picture-dual
+compare-lef-dual:
+	@test -s $(METAL_RESULTS)/views/porthole_rx.lef || $(MAKE) --no-print-directory views-1.3
+	@test -s $(DUAL_RESULTS)/views/porthole_rx.lef || $(MAKE) --no-print-directory views
+	diff $(METAL_RESULTS)/views/porthole_rx.lef $(DUAL_RESULTS)/views/porthole_rx.lef
+	@echo "compare-lef-dual: the one layout's LEF abstract equals release 1.3's"
+
+picture-dual:
+	$(MAKE) --no-print-directory picture-eco VARIANT=$(DUAL_VARIANT)

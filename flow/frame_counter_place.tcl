@@ -9,8 +9,11 @@
 # clocks). After global placement the registers and every cell on a path
 # from their outputs back to their inputs move to a cluster beside the
 # frame_base registers, where the compare is, and the long wires fall on
-# the registers' outputs, which have the whole period. Detailed placement
-# legalizes them. Needs the cone procedures of flow/grade_idle_place.tcl.
+# the registers' outputs, which have the whole period. The buffers that
+# timing-driven placement put on the spread chain (three of them, 0.6 ns)
+# go, and placement repair sizes the chain for its short wires. Detailed
+# placement legalizes the cluster. Needs the cone procedures of
+# flow/grade_idle_place.tcl.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -18,9 +21,9 @@ set registers {}
 set anchors {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string first {u_frame_input.frames_committed[} $name] == 0} {
+  if {[string match {u_frame_input.frames_committed*$_DFF*} $name]} {
     lappend registers $inst
-  } elseif {[string first {u_frame_input.frame_base[} $name] == 0} {
+  } elseif {[string match {u_frame_input.frame_base*$_DFF*} $name]} {
     lappend anchors $inst
   }
 }
@@ -63,3 +66,14 @@ foreach name $names {
 }
 utl::info FLW 977 [format "frame counter: %d cells moved beside frame_base (%.1f, %.1f um)" \
   [llength $names] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+
+set buffers {}
+foreach name $names {
+  if {[string match sg13g2_buf_* [[[$block findInst $name] getMaster] getName]]} {
+    lappend buffers $name
+  }
+}
+utl::info FLW 978 "frame counter: [llength $buffers] buffers removed: $buffers"
+if {[llength $buffers]} {
+  remove_buffers {*}$buffers
+}

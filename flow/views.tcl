@@ -5,13 +5,19 @@
 # since with several corners loaded a model can take another corner's
 # clock-to-output. readback_MODE reads the delivered SDC into a fresh
 # session with the delivered netlist and compares its timing with the
-# session that wrote it.
+# session that wrote it. A layout that serves several speed grades writes
+# each grade's SDC and Liberty under a suffix of its own (PRX_VIEW_SUFFIX,
+# such as _160), with that grade's PRX_DSP_PERIOD_NS.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set view $::env(PRX_VIEW)
 set views $::env(RESULTS_DIR)/views
 file mkdir $views
 set name $::env(DESIGN_NAME)
+set suffix ""
+if {[info exists ::env(PRX_VIEW_SUFFIX)]} {
+  set suffix $::env(PRX_VIEW_SUFFIX)
+}
 
 # Capacitance spread of each corner against the nominal extraction rules
 set spread {slow 1.12 typ 1.0 fast 0.88}
@@ -117,7 +123,7 @@ if {$view eq "layout"} {
   # chip team does not have. write_sdc resolves them to numbers with a
   # -reference_pin on a register clock pin of the delivered netlist, and the
   # file is put in place only if no procedure name or source line is left.
-  set sdc $views/${name}_$view.sdc
+  set sdc $views/${name}_$view$suffix.sdc
   write_sdc -no_timestamp $sdc.written
   set channel [open $sdc.written]
   set text [read $channel]
@@ -145,7 +151,7 @@ with PRX_DSP_PERIOD_NS = $::env(PRX_DSP_PERIOD_NS) (clk_dsp period in ns)"
 
   # Timing that the read-back must reproduce
   file mkdir $::env(REPORTS_DIR)
-  set channel [open $::env(REPORTS_DIR)/views_timing_$view.txt w]
+  set channel [open $::env(REPORTS_DIR)/views_timing_$view$suffix.txt w]
   puts -nonewline $channel [timing_summary]
   close $channel
 } elseif {[regexp {^readback_(func|shift)$} $view -> mode]} {
@@ -161,24 +167,24 @@ with PRX_DSP_PERIOD_NS = $::env(PRX_DSP_PERIOD_NS) (clk_dsp period in ns)"
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $views/${name}_$corner.spef
   }
-  set sdc $views/${name}_$mode.sdc
+  set sdc $views/${name}_$mode$suffix.sdc
   set failed [catch {read_sdc $sdc} message]
 
   # Verdict
   # The ORFS run target loses the exit status, so make reads the last line
   # of the report.
-  set report [open $::env(REPORTS_DIR)/views_readback_$mode.rpt w]
+  set report [open $::env(REPORTS_DIR)/views_readback_$mode$suffix.rpt w]
   if {$failed} {
     puts $report "$sdc does not read alone: $message"
     puts $report FAIL
     close $report
     utl::error FLW 933 "$sdc does not read alone: $message"
   }
-  set channel [open $::env(REPORTS_DIR)/views_timing_$mode.txt]
+  set channel [open $::env(REPORTS_DIR)/views_timing_$mode$suffix.txt]
   set expected [split [read $channel] "\n"]
   close $channel
   set found [split [timing_summary] "\n"]
-  set channel [open $::env(REPORTS_DIR)/views_readback_$mode.txt w]
+  set channel [open $::env(REPORTS_DIR)/views_readback_$mode$suffix.txt w]
   puts -nonewline $channel [join $found "\n"]
   close $channel
   set differences 0
@@ -197,15 +203,15 @@ with PRX_DSP_PERIOD_NS = $::env(PRX_DSP_PERIOD_NS) (clk_dsp period in ns)"
   puts $report "$sdc: [llength $expected] lines of timing compared, $differences differ"
 
   # The constraints as this session holds them, against the delivered file
-  write_sdc -no_timestamp $::env(REPORTS_DIR)/views_readback_$mode.sdc
-  set channel [open $::env(REPORTS_DIR)/views_readback_$mode.sdc]
+  write_sdc -no_timestamp $::env(REPORTS_DIR)/views_readback_$mode$suffix.sdc
+  set channel [open $::env(REPORTS_DIR)/views_readback_$mode$suffix.sdc]
   set again [split [read $channel] "\n"]
   close $channel
   set channel [open $sdc]
   set delivered [lrange [split [read $channel] "\n"] 2 end]
   close $channel
   if {$again ne $delivered} {
-    puts $report "$sdc: written again from this session, it differs (views_readback_$mode.sdc)"
+    puts $report "$sdc: written again from this session, it differs (views_readback_$mode$suffix.sdc)"
     incr differences
   } else {
     puts $report "$sdc: written again from this session, it is the same"
@@ -221,5 +227,5 @@ with PRX_DSP_PERIOD_NS = $::env(PRX_DSP_PERIOD_NS) (clk_dsp period in ns)"
   read_sdc constraints/porthole_rx_func.sdc
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -scene $view $views/${name}_$view.lib
+  write_timing_model -scene $view $views/${name}_$view$suffix.lib
 }
