@@ -38,8 +38,21 @@ synth:
 floorplan:
 	$(ORFS) floorplan
 
-place:
+place: $(if $(filter dual%,$(VARIANT)),dual-synth)
 	$(ORFS) place
+
+# The one layout's variants take the netlist of make dual-netlist. With a
+# finished netlist the flow's synthesis steps only copy it, with its own
+# date, and leave no canonical RTLIL, so each later call of the flow would
+# synthesize and place again. The RTLIL's place is held by an empty file,
+# and the copy is dated after it.
+.PHONY: dual-synth
+dual-synth:
+	@test -s $(DUAL_OPS_RESULTS)/1_2_flat.v || $(MAKE) --no-print-directory dual-netlist
+	@if [ ! -f $(RESULTS)/1_2_yosys.v ]; then \
+		$(ORFS) $(RESULTS)/1_2_yosys.v && touch $(RESULTS)/1_1_yosys_canonicalize.rtlil && \
+		touch $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc; \
+	fi
 
 cts: place
 	$(ORFS) cts
@@ -436,15 +449,36 @@ DUAL_SYNTH = $(WORK)/results/ihp-sg13g2/porthole_rx/$(DUAL_VARIANT)
 DUAL_MARGIN_NS = 0.10
 # grade, design file and clk_dsp period
 DUAL_GRADES = 160:designs/porthole_rx_160.json:6.25 140:design.json:7.143
-.PHONY: signoff signoff-dual check-dual-own chains check-margin check-margin-faults
+# The one layout's netlist: synthesis with wrapped operators in the helper
+# variant dual_ops, flattened (flow/flatten_netlist.tcl) into 1_2_flat.v,
+# which every dual* variant reads as its synthesized netlist (flow/dual.mk)
+DUAL_OPS_VARIANT = dual_ops
+DUAL_OPS_RESULTS = $(WORK)/results/ihp-sg13g2/porthole_rx/$(DUAL_OPS_VARIANT)
+DUAL_OPS_REPORTS = $(WORK)/reports/ihp-sg13g2/porthole_rx/$(DUAL_OPS_VARIANT)
+DUAL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach size,256x16 256x48 64x64 256x64,\
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+.PHONY: signoff signoff-dual check-dual-own chains check-margin check-margin-faults dual-netlist
 signoff:
+	$(MAKE) --no-print-directory clean-flow VARIANT=$(DUAL_OPS_VARIANT)
 	$(MAKE) --no-print-directory clean-flow VARIANT=$(DUAL_VARIANT)
 	rm -rf $(DUAL_RESULTS) $(DUAL_REPORTS)
+	$(MAKE) --no-print-directory dual-netlist
 	$(MAKE) --no-print-directory final VARIANT=$(DUAL_VARIANT)
 	@status=0; \
 	$(MAKE) --no-print-directory eco VARIANT=$(DUAL_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory signoff-dual || status=1; \
 	exit $$status
+
+dual-netlist:
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/dual.mk WORK_HOME=$(WORK) \
+		FLOW_VARIANT=$(DUAL_OPS_VARIANT) VERILOG_FILES="$(call variant_verilog,$(DUAL_OPS_VARIANT))" \
+		$(DUAL_OPS_RESULTS)/1_2_yosys.v
+	@mkdir -p $(DUAL_OPS_REPORTS)
+	PRX_LIBS="$(DUAL_LIBS)" PRX_NETLIST_IN=$(DUAL_OPS_RESULTS)/1_2_yosys.v \
+		PRX_NETLIST_OUT=$(DUAL_OPS_RESULTS)/1_2_flat.v PRX_STAT=$(DUAL_OPS_REPORTS)/flat_stat.txt \
+		yosys -q -l $(DUAL_OPS_REPORTS)/flatten.log -c flow/flatten_netlist.tcl
+	@grep "Chip area" $(DUAL_OPS_REPORTS)/flat_stat.txt
 
 # Both sign-off runs on the built database, and the own checks beside them
 signoff-dual:

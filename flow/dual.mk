@@ -8,17 +8,31 @@ include flow/config.mk
 export PRX_GRADE = 160
 export PRX_DSP_PERIOD_NS = 6.25
 
-# Synthesis as release 1.4's: the area script. ABC's delay target reaches
-# neither of the flow's scripts (neither has a {D} in it), and the speed
-# script left placement at -1.053 ns against -0.469 (runs/onelayout-2.rst).
+# Synthesis
+# Arithmetic is mapped as prefix adders and Booth multipliers, each operator
+# wrapped in a module of its own so that ABC keeps its structure: Yosys's
+# Han-Carlson adder and Booth encoding, mapped with the flow's delay script
+# for wrapped operators (SYNTH_WRAPPED_OPERATORS, in the helper variant
+# dual_ops). The flow's own synthesis flattens everything into ABC's area
+# script, which maps the butterfly's saturating add as an 18-bit ripple
+# (4.3 ns at global route in runs/onelayout-2.rst) and the frame counter's
+# increment the same way. The wrapped netlist is flattened
+# (flow/flatten_netlist.tcl, make dual-netlist) and the layout variants read
+# it as a finished netlist.
 export ABC_CLOCK_PERIOD_IN_PS = 6250
+ifeq ($(FLOW_VARIANT),dual_ops)
+export SYNTH_WRAPPED_OPERATORS = 1
+else
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/dual_ops/1_2_flat.v
+endif
 
 # Edges held to a tenth of the period from placement repair on
 # (flow/grade_resize.tcl and flow/post_cts.tcl), as in release 1.4
 export PRX_FLOW_MAX_SLEW_NS = 0.6
 export PRE_RESIZE_TCL = flow/grade_resize.tcl
 # The idle handshake under its pins, as in release 1.4, and the frame
-# counter's increment beside the frame input (flow/frame_counter_place.tcl)
+# counter and the derotator's frame tag beside their control
+# (flow/dual_global_place.tcl, flow/register_cluster.tcl)
 export POST_GLOBAL_PLACE_TCL = flow/dual_global_place.tcl
 
 # Clock tree

@@ -178,7 +178,7 @@ carry chain follows them across the die: 0.8 ns of the path is wire and the
 buffers on it (a buf_8 driving 99 fF, a buf_4 driving 57 fF). The fix is in
 placement: after global placement, the registers and every cell on a path
 from their outputs back to their inputs move to a cluster beside the
-frame_base registers, where the compare ends (``flow/frame_counter_place.tcl``,
+frame_base registers, where the compare ends (``flow/register_cluster.tcl``,
 the method of release 1.4's idle handshake), and detailed placement
 legalizes them. The long wires then hang on the registers' outputs, which
 have the whole period.
