@@ -1,6 +1,8 @@
 #!/bin/bash
 # Landing checks: model, lock, design, bench and mutants, the flow through
-# placement with its checks, and the early sign-off run on the placed design.
+# placement with its checks, and the early sign-off run on the placed design,
+# all on the current release's layout (the one layout, variant dual) and its
+# 160 MHz configuration.
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -28,10 +30,13 @@ step() {
 
 # A sign-off run passes when its verdict is PASS, OPEN (every miss listed)
 # or PARTIAL (only some checks asked for); anything else fails.
+config=signoff/porthole_rx_dual_160.toml
+variant=dual
+
 signoff_step() {
   local log=build/ci_$1.log
   shift
-  signoff run signoff/porthole_rx.toml "$@" 2>&1 | tee "$log"
+  signoff run $config "$@" 2>&1 | tee "$log"
   local code=${PIPESTATUS[0]}
   local verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -1)
   [ "$code" -eq 0 ] && [[ "$verdict" =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]
@@ -39,9 +44,10 @@ signoff_step() {
 
 step model python3 model/test_model.py
 step function signoff_step function --only lock,design,bench,coverage,mutants
-step flow make ci-flow
-step early signoff_step early --early build/orfs/results/ihp-sg13g2/porthole_rx/base/3_place.odb
-step floorplan-fault make check-floorplan-fault
+step flow make ci-flow VARIANT=$variant
+step early signoff_step early --early build/orfs/results/ihp-sg13g2/porthole_rx/$variant/3_place.odb
+step floorplan-fault make check-floorplan-fault VARIANT=$variant
+step margin-fault make check-margin-faults
 
 echo
 for name in "${names[@]}"; do
