@@ -22,58 +22,51 @@ abstract needs no change. The netlist, SPEF, Liberty and SDC are new.
 Speed grades
 ------------
 
-The block comes in two grades of the same RTL, which read the same
-``revision`` (1) in ring status bits 80:77:
+From release 1.5 one layout serves both speed grades of the same RTL,
+which read the same ``revision`` (1) in ring status bits 80:77. Parts are
+sorted by speed: the 160 MHz grade runs clk_dsp at 6.25 ns, the 140 MHz
+grade at 7.143 ns. The layout is built and closed at 6.25 ns (variant
+``dual`` and its post-route ECO ``dual_eco``, runs/onelayout-1.rst to
+onelayout-3.rst) and signed off unchanged at both periods, each with its
+own configuration and power goal (``signoff/porthole_rx_dual_160.toml``,
+``porthole_rx_dual_140.toml``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Grade
-     - clk_dsp
-     - Release and layout
-     - Views
-   * - 140 MHz
-     - 7.143 ns
-     - release 1.3: route-8 with the hold ECO and the metal ECO
-     - ``make views``
-   * - 160 MHz
-     - 6.25 ns
-     - release 1.4: its own layout from synthesis at 6.25 ns (variant
-       ``grade160``) with its post-route ECO (``grade160_eco``)
-     - ``make views-160``
+   * - View
+     - 160 MHz grade
+     - 140 MHz grade
+   * - GDS, LEF abstract, netlist, SPEF
+     - ``porthole_rx.gds``, ``.lef``, ``.v``, ``_slow.spef`` and the other
+       corners
+     - the same files
+   * - SDC, function and shift mode
+     - ``porthole_rx_func_160.sdc``, ``porthole_rx_shift_160.sdc``
+     - ``porthole_rx_func_140.sdc``, ``porthole_rx_shift_140.sdc``
+   * - Liberty, each corner
+     - ``porthole_rx_slow_160.lib`` and so on, timed at 6.25 ns
+     - ``porthole_rx_slow_140.lib`` and so on, timed at 7.143 ns
 
-Both grades have the same outline (2,298.24 x 1,436.40 um), the same 122
-pins in the same order on the north edge, the same supply pins on
-TopMetal1 and the same LEF abstract (byte-equal, runs/release-1.4.rst), so either fits the same slot of
-a chip floorplan. Every other clock, port budget, mode and uncertainty is
-the same; the 160 MHz grade's SDC differs in clk_dsp's period and in the
-bounds on crossings and on the reset ports, which follow it: 6.1 ns
-instead of 7.0 ns. The grade's SDC and Liberty come from ``make
-views-160``, written and read back as release 1.3's are; the Liberty is
-timed with clk_dsp at 6.25 ns, and its SDC's first line names the period.
-The constraints in the repository take the grade's period from
-``PRX_DSP_PERIOD_NS`` (7.143 ns when it is unset).
+Only the constraints and the timing models differ between the grades. The
+SDCs differ in clk_dsp's period and in the bounds on crossings and on the
+reset ports, which follow it (6.1 ns at 160 MHz, 7.0 ns at 140 MHz); each
+SDC's first line names its period. The constraints in the repository take
+the period from ``PRX_DSP_PERIOD_NS`` (7.143 ns when it is unset). The
+outline (2,298.24 x 1,436.40 um), the 122 pins, their order on the north
+edge and the supply pins on TopMetal1 are release 1.3's, so the layout
+fits the slot of a chip floorplan built for release 1.3 or 1.4.
 
-The 160 MHz grade's figures that a chip team uses differ from release
-1.3's (``make signoff-160`` of release 1.4):
-
-* workload power 77.88 mW at the typical corner (clock trees 17.97, flip-flops
-  32.59, macros 20.43, other logic 6.89 mW), against 75.50 mW at 140 MHz;
-  the ADC's sample rate sets the work, so only the clocked parts grow;
-* static IR drop 0.089% (1.07 mV);
-* mean clk_dsp arrival at the registers 2.045 ns at the slow corner (the
-  port budgets count from it), clk_adc 1.361, clk_sys 0.695, clk_ring
-  1.714 ns; port skew 0.186 ns;
-* setup slack +0.025 ns at the slow corner and hold +0.036 ns at the fast
-  corner in function mode: the grade has little setup margin, so a chip
-  that runs clk_dsp at 160 MHz should keep the clock's uncertainty within
-  the 200 ps that the SDC allows.
+Releases 1.3 (140 MHz, ``make signoff-1.3``) and 1.4 (160 MHz, ``make
+signoff-1.4``) are layouts of their own and stay buildable; their views
+come from ``make views-1.3`` and ``make views-1.4``.
 
 Hand-off views
 --------------
 
-``make views`` writes every view from the metal ECO's final database into
-the ``views`` folder of that variant's results.
+``make views`` writes every view from the one layout's final database into
+the ``views`` folder of that variant's results (``dual_eco``), the SDC and
+Liberty once for each grade under the grade's suffix.
 
 .. list-table::
    :header-rows: 1
@@ -90,10 +83,14 @@ the ``views`` folder of that variant's results.
    * - ``porthole_rx_slow.spef``, ``_typ``, ``_fast``
      - one extraction with the kit's nominal rules, capacitance scaled by
        1.12, 1.0 and 0.88
-   * - ``porthole_rx_slow.lib``, ``_typ``, ``_fast``
-     - timing models in function mode, each made in a session of its own
-   * - ``porthole_rx_func.sdc``, ``porthole_rx_shift.sdc``
-     - the block's constraints for each mode, standalone (see Delivered SDC)
+   * - ``porthole_rx_slow_160.lib``, ``_typ_160``, ``_fast_160``, and
+       the same with ``_140``
+     - timing models in function mode for each grade, each made in a
+       session of its own
+   * - ``porthole_rx_func_160.sdc``, ``porthole_rx_shift_160.sdc``, and the
+       same with ``_140``
+     - the block's constraints for each mode and grade, standalone (see
+       Delivered SDC)
    * - ``porthole_rx_pins.csv``
      - every signal port with its direction, side, layer and position, from
        west to east
