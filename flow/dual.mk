@@ -59,3 +59,7 @@ export PRX_GRT_SETUP_MARGIN = 0.25
 # sign-off's 5% derate, against the 0.6 ns target.
 export PRX_ECO_SRAM_SLEW_NS = 0.565
 export PRX_ECO_SKEW_NS = 0.52
+# A register clock pin over 0.2 ns at the slow corner takes the nearest
+# leaf of its tree (two ring registers 500 um from theirs read 324 ps at
+# the typical corner in the first release run; sign-off allows 150).
+export PRX_ECO_CLOCK_SLEW_NS = 0.2

@@ -348,6 +348,80 @@ if {$setup_eco && [info exists ::env(PRX_LEAF_DISTANCE_UM)]} {
   }
 }
 
+# Far register clock pins (the one layout)
+# With PRX_ECO_CLOCK_SLEW_NS set, a register clock pin whose edge at the
+# slow corner on the extracted wires is over that value leaves its leaf net
+# for the nearest leaf of the same tree with fewer than 8 loads, and both
+# nets are routed again. In the one layout's first release run a clk_ring
+# leaf in band 2 also clocked two ring segment registers 500 um away across
+# a macro row, at 324 ps at the typical corner (sign-off allows 150).
+if {$setup_eco && [info exists ::env(PRX_ECO_CLOCK_SLEW_NS)] && $::env(PRX_ECO_CLOCK_SLEW_NS) ne ""} {
+  set trees [dict create]
+  set tree_loads [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_(?:.*_)?leaf_(?:[0-9]+_)?(.+)$} [$net getName] -> tree]} {
+      continue
+    }
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver ne "NULL"} {
+      dict lappend trees $tree [list $net $driver]
+      dict set tree_loads [$net getName] $loads
+    }
+  }
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::env(PRX_ECO_CLOCK_SLEW_NS)} {
+      continue
+    }
+    set clock_pin [sta::sta_to_db_pin $pin]
+    set inst [$clock_pin getInst]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || ![regexp {^clknet_(?:.*_)?leaf_(?:[0-9]+_)?(.+)$} [$net getName] -> tree] ||
+        ![dict exists $trees $tree]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set best_net $net
+    set best_distance -1
+    foreach leaf [dict get $trees $tree] {
+      lassign $leaf leaf_net driver
+      if {$leaf_net ne $net && [dict get $tree_loads [$leaf_net getName]] >= 8} {
+        continue
+      }
+      set driver_box [$driver getBBox]
+      set distance [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin])}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best_distance $distance
+        set best_net $leaf_net
+      }
+    }
+    if {$best_net eq $net} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best_net
+    dict incr tree_loads [$net getName] -1
+    dict incr tree_loads [$best_net getName]
+    foreach name [list [$net getName] [$best_net getName]] {
+      if {$name ni $clock_rehomed} {
+        lappend clock_rehomed $name
+      }
+    }
+    utl::info FLW 995 [format "%s: %.3f ns edge on %s, clocked from %s (%.0f um)" [$inst getName] $slew \
+      [$net getName] [$best_net getName] [expr {$best_distance / double($dbu)}]]
+    puts $report [format "far clock pin %s (%.3f ns) clocked from %s, %.0f um, instead of %s" [$inst getName] \
+      $slew [$best_net getName] [expr {$best_distance / double($dbu)}] [$net getName]]
+  }
+}
+
 # clk_dsp sinks held within the skew target (the one layout)
 # With PRX_ECO_SKEW_NS set, every clk_dsp register or SRAM clock pin that
 # the routed tree clocks more than that before the latest one, at the slow
