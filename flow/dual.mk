@@ -53,12 +53,8 @@ export POST_CTS_TCL = flow/dual_post_cts.tcl
 export PRX_GRT_SETUP_MARGIN = 0.25
 
 # Post-route ECO
-# SRAM input edges as in release 1.4. Every clk_dsp register or SRAM clock
-# pin more than PRX_ECO_SKEW_NS before the latest sink on the extracted
-# wires gets delay buffers (flow/eco.tcl): 0.52 ns is 0.546 ns with
-# sign-off's 5% derate, against the 0.6 ns target.
+# SRAM input edges as in release 1.4.
 export PRX_ECO_SRAM_SLEW_NS = 0.565
-export PRX_ECO_SKEW_NS = 0.52
 # A register clock pin over 0.2 ns at the slow corner takes the nearest
 # leaf of its tree (two ring registers 500 um from theirs read 324 ps at
 # the typical corner in the first release run; sign-off allows 150).

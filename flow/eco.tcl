@@ -422,65 +422,6 @@ if {$setup_eco && [info exists ::env(PRX_ECO_CLOCK_SLEW_NS)] && $::env(PRX_ECO_C
   }
 }
 
-# clk_dsp sinks held within the skew target (the one layout)
-# With PRX_ECO_SKEW_NS set, every clk_dsp register or SRAM clock pin that
-# the routed tree clocks more than that before the latest one, at the slow
-# corner on the start's extracted wires, gets sg13g2_buf_2 delay buffers in
-# front of it, one for each 0.1 ns it lies short, shared by the early pins
-# of one net. The one layout's first release run read clk_dsp's skew as
-# 0.620 ns with the SRAMs counted (make check-clocks, 5% derate): the
-# routed event FIFO word trees had moved the latest register to 2.345 ns,
-# while two lane registers on early branch buffers and the SRAMs stayed at
-# 1.754 ns. The SRAMs' read paths give up that much of their clock lead.
-set clock_delayed {}
-if {$setup_eco && [info exists ::env(PRX_ECO_SKEW_NS)] && $::env(PRX_ECO_SKEW_NS) ne ""} {
-  source /opt/signoff/sdc.tcl
-  set latencies [dict get [::clock_arrival::latencies] clk_dsp]
-  set latest 0.0
-  dict for {pin corners} $latencies {
-    if {[dict exists $corners slow]} {
-      set latest [expr {max($latest, [dict get $corners slow])}]
-    }
-  }
-  set floor [expr {$latest - $::env(PRX_ECO_SKEW_NS) * 1e-9}]
-  set early [dict create]
-  dict for {pin corners} $latencies {
-    if {![dict exists $corners slow] || [dict get $corners slow] >= $floor} {
-      continue
-    }
-    set count [expr {int(ceil(($floor - [dict get $corners slow]) / 0.1e-9))}]
-    set net [[[sta::sta_to_db_pin $pin] getNet] getName]
-    dict lappend early [list $net $count] [get_full_name $pin]
-    utl::info FLW 993 [format "%s: clock %.3f ns, %.3f ns before the latest, %d delay buffers" \
-      [get_full_name $pin] [expr {[dict get $corners slow] * 1e9}] \
-      [expr {($latest - [dict get $corners slow]) * 1e9}] $count]
-  }
-  dict for {key pins} $early {
-    lassign $key net count
-    set x 0
-    set y 0
-    foreach pin $pins {
-      lassign [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getLocation] pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
-    }
-    set location [list [expr {$x / [llength $pins] / double($dbu)}] [expr {$y / [llength $pins] / double($dbu)}]]
-    for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location $location \
-        -buffer_name clock_skew -net_name clock_skew
-      set new_net [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]
-      $new_net setSigType CLOCK
-      lappend clock_delayed [$new_net getName]
-    }
-    if {$net ni $clock_delayed} {
-      lappend clock_delayed $net
-    }
-    puts $report "clock skew: [llength $pins] pins of $net behind $count sg13g2_buf_2: $pins"
-  }
-  utl::info FLW 994 [format "clk_dsp latest sink %.3f ns, %d nets with early sinks delayed" \
-    [expr {$latest * 1e9}] [dict size $early]]
-}
-
 # Legalize the new cells only
 # Start cells stay locked until routing is done, so that antenna diodes too
 # go into free sites.
@@ -519,7 +460,7 @@ if {[info exists ::env(PRX_ECO_OPENS)] && $::env(PRX_ECO_OPENS) ne ""} {
   }
   close $channel
 }
-foreach name [concat $clock_rehomed $clock_delayed] {
+foreach name $clock_rehomed {
   if {$name ni $rerouted} {
     lappend rerouted $name
   }
