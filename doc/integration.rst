@@ -61,6 +61,18 @@ Releases 1.3 (140 MHz, ``make signoff-1.3``) and 1.4 (160 MHz, ``make
 signoff-1.4``) are layouts of their own and stay buildable; their views
 come from ``make views-1.3`` and ``make views-1.4``.
 
+The one layout's figures that a chip team uses (release 1.5's first release
+run, runs/release-1.5.rst):
+
+* workload power at the typical corner 81.18 mW at 160 MHz (clock trees
+  19.24, flip-flops 32.87, macros 20.43, other logic 8.63 mW) and 79.89 mW
+  at 140 MHz;
+* static IR drop 0.103% (1.24 mV) at 160 MHz;
+* setup slack +0.256 ns at 160 MHz and +1.149 ns at 140 MHz at the slow
+  corner, hold +0.035 ns at the fast corner;
+* clk_dsp's skew with the SRAM clock pins counted is 0.620 ns, over the
+  0.6 ns target (an open item of release 1.5).
+
 Hand-off views
 --------------
 

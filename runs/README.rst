@@ -231,6 +231,33 @@ its hold equalled function mode's. DRC is the router's count.
      - 0
      - 1,167,920
      - 55.6%
+   * - :doc:`onelayout-2` (one layout, 160 MHz)
+     - routed
+     - -0.003 (flow extraction)
+     - not read
+     - not read
+     - 0
+     - log lost
+     - not read
+     - not read
+   * - :doc:`onelayout-3`
+     - ECO
+     - 0.256 (flow extraction)
+     - 0.000
+     - 0.074 (tree stage)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - release 1.5 run 1 (:doc:`release-1.5`)
+     - ECO, whole sign-off at both periods
+     - 0.256 (160 MHz), 1.149 (140 MHz)
+     - 0.000
+     - 0.035
+     - 0
+     - 0
+     - 1,237,637
+     - 57.8%
 
 Cell area counts every standard cell, and utilization adds the 623,167 um2 of
 macros over the 3,220,567 um2 core. place-1 and place-2 ran on the RTL while
@@ -253,3 +280,7 @@ The grade160 runs time clk_dsp at 6.25 ns, the 160 MHz grade's period;
 grade160-3 and release 1.4 are the same layout (the clean clone rebuilt
 grade160-3's routed DEF exactly) with the same ECO, and
 ``routed_grade160_eco.png`` is that layout.
+The onelayout runs time clk_dsp at 6.25 ns. onelayout-3 and release 1.5's
+first run are the same flow; ``routed_onelayout_2.png`` is onelayout-2 and
+``routed_dual_eco.png`` release 1.5's first run. :doc:`onelayout-1` is the
+plan, from release 1.4's database.

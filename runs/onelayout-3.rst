@@ -149,3 +149,38 @@ Judgement
 The margin is met with 0.156 ns over it by the flow's extraction, and no
 chain is left at any stage. The run's flow went to release 1.5's
 ``make signoff`` unchanged (runs/release-1.5.rst).
+
+What the first release run added to the ECO
+-------------------------------------------
+
+The first ``make signoff`` of this flow (runs/release-1.5.rst) rebuilt the
+same database and found three misses that this run's figures did not show:
+
+* sign-off's clock edge check: 324 ps at the typical corner (limit 150 ps)
+  at ``u_ring.segment[75]`` and ``[76]``, two ring registers that the
+  clk_ring leaf ``clkbuf_5_11__f_clk_ring_regs`` (a buf_16 in band 2)
+  clocks from 500 um away across a macro row, with four near registers;
+* ``make check-clocks``: clk_dsp's skew with the SRAMs counted 0.620 ns at
+  the slow corner with the 5% derate (latest an event FIFO word register at
+  2.462 ns behind its gate's routed tree, earliest a lane 1 register on an
+  early branch buffer at 1.842 ns, the SRAMs from 1.843 ns); at the tree
+  stage the spread had read 0.507 ns on placement parasitics;
+* ``check_floorplan``: 54.9% utilization at placement against 52 +- 2.
+
+Two ECO steps were written and tried on this run's routed database:
+
+* a register clock pin over 0.2 ns at the slow corner takes the nearest
+  leaf of its tree with fewer than 8 loads (``PRX_ECO_CLOCK_SLEW_NS``): the
+  two ring registers moved to ``clknet_5_18__leaf_clk_ring_regs``, 243 and
+  252 um away, and their edge went from 0.384 to 0.079 ns at the slow
+  corner. This step stays.
+* every clk_dsp sink more than 0.52 ns before the latest got a buf_2 in
+  front of it: 9 nets, the SRAMs among them. The SRAM inputs' hold then fell
+  under the ECO's bar at 115 pins (worst -0.010 ns), and after the second
+  round's delay cells the worst read -0.125 ns (``A_ADDR[0]`` of lane 0's
+  bank), so the ECO failed. The cause of the second round's result was not
+  found in the time left. The step was taken out, and the skew stays a miss
+  of this layout (0.620 ns against 0.6).
+
+A first try of the skew step ran while ``flow/eco.tcl`` was being edited and
+stopped at STA-0341 (the file is read as it runs); it is not counted.

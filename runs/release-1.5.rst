@@ -1,0 +1,134 @@
+Release 1.5
+===========
+
+Release 1.5 is one layout of release 1.3's RTL (``revision`` reads 1),
+outline, pins and pin order that serves both speed grades: the same GDS,
+DEF and netlist are signed off with clk_dsp at 6.25 ns (160 MHz) and at
+7.143 ns (140 MHz), each in a configuration of its own
+(``signoff/porthole_rx_dual_160.toml``, ``porthole_rx_dual_140.toml``)
+with its own power goal (91 and 80 mW). The flow is variant ``dual``
+(``flow/dual.mk``) and its post-route ECO ``dual_eco``; its runs are
+``onelayout-1`` (the plan) to ``onelayout-3``.
+
+The release runs
+----------------
+
+Each release run is ``make signoff`` on a clone of the commit named, in an
+empty folder with an empty build folder and an empty HOME, 4 threads for
+every step and 8 for routing.
+
+* Run 1, commit aa23018, 01:55 to 04:01 (126 minutes). The first start of
+  this run, at 01:18, was stopped during its detailed route by a command of
+  ours that matched its processes by name, and started again from scratch.
+* Run 2, commit 84ad4dc with the ECO's skew step, fast-forwarded to 52a48b4
+  during its clock tree stage (the far clock pin step, read only by the
+  ECO). It was stopped before its ECO when the same ECO, tried on run 1's
+  database, failed on SRAM input hold (runs/onelayout-3.rst).
+* Run 3, commit 4828b54, started at 04:18: run 1's flow with the far clock
+  pin step in the ECO.
+
+Run 1
+-----
+
+Sign-off gave the same verdict at both periods: every check passed except
+the clock edge check, at two ring registers.
+
+.. code-block:: text
+
+   FAIL  clocks       26 of 28 items passed
+           fail slew/func/typ_1p20V_25C: 324.13 ps (at most 150), u_ring.segment[76]$_DFF_PN0_/CLK; 2 of 9961 pins over
+   SIGNOFF FAIL porthole_rx_dual_160 (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL porthole_rx_dual_140 (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The own checks:
+
+.. code-block:: text
+
+   FAIL  utilization              54.9% of 2278.08 x 1413.72 um (cells 1143956 um2, macros 623167 um2), target 52 +- 2
+   check_floorplan: FAIL, 1 items
+   SCAN PASS
+   XPROP PASS
+   === own checks at 160 MHz (clk_dsp 6.25 ns)
+   clocks: FAIL clk_dsp func slow: skew 0.620 ns over 0.6 ns (latest u_event_fifo.g_word[9].word_data[46]$_DFF_P_/CLK, earliest u_correlator.g_lane[1].u_lane.data_sign[0]$_DFF_P_/CLK)
+   CLOCKS FAIL
+   SEEDS PASS
+   SEEDS PASS
+   === own checks at 140 MHz (clk_dsp 7.143 ns)
+   clocks: FAIL clk_dsp func slow: skew 0.620 ns over 0.6 ns (...)
+   CLOCKS FAIL
+   SEEDS PASS
+   SEEDS PASS
+   setup slack, func, slow corner: 0.256 ns (at least 0.100)
+   buffer chains within 0.30 ns of 0.256 ns: 0
+   MARGIN PASS
+
+The two ``SEEDS PASS`` of each grade are stop_restart with seeds 2 and 3 on
+the routed netlist and with seeds 1 to 3 on the RTL, at that grade's period.
+
+Figures of run 1 (sign-off unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 160 MHz
+     - 140 MHz
+   * - Setup, slow corner, function mode
+     - +0.256 ns
+     - +1.149 ns
+   * - Hold, fast corner
+     - +0.035 ns
+     - +0.035 ns
+   * - Workload power, typical corner
+     - 81.18 mW (goal 91): clock trees 19.24, flip-flops 32.87, macros
+       20.43, other logic 8.63
+     - 79.89 mW (goal 80): clock trees 18.02, flip-flops 31.44, macros
+       21.82, other logic 8.61
+   * - Static IR drop
+     - 0.103% (1.24 mV)
+     - 0.092% (1.10 mV)
+   * - Clock edges, typical corner
+     - 324 ps at two ring registers (limit 150)
+     - the same
+   * - clk_dsp skew, SRAMs counted (make check-clocks)
+     - 0.620 ns (limit 0.6)
+     - the same
+   * - Frame cycles
+     - 263
+     - 263
+   * - Utilization
+     - 54.9% placed (check_floorplan), 57.8% routed
+     - the same database
+   * - Coverage; mutants
+     - 99.5% lines, 98.7% branches; 86.7% and 80%
+     - 99.5%, 98.7%; 90% and 85%
+   * - Buffer chains near the worst slack
+     - 0
+     - 
+
+Power at 140 MHz is 0.11 mW under its goal: the one layout holds more logic
+than release 1.3's (see Open items).
+
+Releases 1.3 and 1.4
+--------------------
+
+``make signoff-1.3`` and ``make signoff-1.4`` were each run in full on a
+clean clone of commit fb55923 (empty build folder and HOME), beside the one
+layout's runs:
+
+* ``make signoff-1.3``: 129 minutes, exit status 0, SIGNOFF PASS
+  (porthole_rx_metal, 30 checks) and every own check passing; the metal
+  ECO's 6_final.def and 6_final.v have sha1 be78d551c5a76b73b32483a4547badfdadd6b993
+  and 6c9dc9bc61f55a5a388627f24c1d2aaf16e6b39f, release 1.3's.
+* ``make signoff-1.4``: SIGNOFF PASS (porthole_rx_160, 28 checks) and
+  every own check passing; the ECO's 6_final.def and 6_final.v have sha1
+  94714b17d72737a8f4aaa5233e26057af5cbb8b7 and
+  d7de3c4d3d34bb9ac99af5f974b25d1b55a95420, those of release 1.4's own
+  release run.
+
+After fb55923 the one file that those builds read and that changed is
+``flow/eco.tcl``, whose new step runs only with ``PRX_ECO_CLOCK_SLEW_NS``
+set, which only ``flow/dual.mk`` sets. The ECO stages of both releases were
+run again with commit 4828b54's file on the same clones' routed databases
+(``make eco``, ``make check-base`` and ``make metal-eco`` for release 1.3;
+``make eco VARIANT=grade160`` for release 1.4).
