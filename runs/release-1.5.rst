@@ -130,5 +130,28 @@ After fb55923 the one file that those builds read and that changed is
 ``flow/eco.tcl``, whose new step runs only with ``PRX_ECO_CLOCK_SLEW_NS``
 set, which only ``flow/dual.mk`` sets. The ECO stages of both releases were
 run again with commit 4828b54's file on the same clones' routed databases
-(``make eco``, ``make check-base`` and ``make metal-eco`` for release 1.3;
-``make eco VARIANT=grade160`` for release 1.4).
+(``make eco``, ``make check-base`` and ``make metal-eco`` for release 1.3,
+22 minutes; ``make eco VARIANT=grade160`` for release 1.4, 24 minutes).
+Both passed their ECO checks (ECO PASS), ``check-base`` gave ``OK`` for
+release 1.2's DEF and netlist, and the final databases have the same sha1
+as above: be78d551... and 6c9dc9bc... for release 1.3, 94714b17... and
+d7de3c4d... for release 1.4.
+
+Views
+-----
+
+``make views`` on run 1's database (its clone, 9.4 minutes) wrote one GDS,
+LEF abstract, netlist and SPEF for each corner, and the SDC of both modes
+and the Liberty of every corner for each grade (``_160`` and ``_140``). All
+four SDCs read back into fresh sessions with the delivered netlist with 0 of
+479 lines of timing differing, and the pin order check passed. The LEF
+abstract is byte-equal to release 1.3's (sha1 ef9947eb85b8bd011f40f2b2d21a278e3761042c,
+the same as release 1.4's).
+
+CI
+--
+
+``.ci/run`` on a clean clone of 51a841d with an empty HOME: 6 passed, 0
+failed, in 18 minutes (model, function checks with the 160 MHz
+configuration, release 1.3's placement with its checks, the early sign-off
+run, and the planted faults of the floorplan and margin checks).
