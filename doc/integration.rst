@@ -61,8 +61,8 @@ Releases 1.3 (140 MHz, ``make signoff-1.3``) and 1.4 (160 MHz, ``make
 signoff-1.4``) are layouts of their own and stay buildable; their views
 come from ``make views-1.3`` and ``make views-1.4``.
 
-The one layout's figures that a chip team uses (release 1.5's first release
-run, runs/release-1.5.rst):
+The one layout is not signed off (runs/release-1.5.rst). Its figures that a
+chip team uses (release 1.5's first release run):
 
 * workload power at the typical corner 81.18 mW at 160 MHz (clock trees
   19.24, flip-flops 32.87, macros 20.43, other logic 8.63 mW) and 79.89 mW

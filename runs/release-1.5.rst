@@ -24,8 +24,8 @@ every step and 8 for routing.
   during its clock tree stage (the far clock pin step, read only by the
   ECO). It was stopped before its ECO when the same ECO, tried on run 1's
   database, failed on SRAM input hold (runs/onelayout-3.rst).
-* Run 3, commit 4828b54, started at 04:18: run 1's flow with the far clock
-  pin step in the ECO.
+* Run 3, commit 4828b54, 04:18 on: run 1's flow with the far clock pin
+  step in the ECO. Its routed database before the ECO is run 1's.
 
 Run 1
 -----
@@ -108,6 +108,33 @@ Figures of run 1 (sign-off unless named):
 
 Power at 140 MHz is 0.11 mW under its goal: the one layout holds more logic
 than release 1.3's (see Open items).
+
+Run 3
+-----
+
+The ECO's far clock pin step moved ``u_ring.segment[75]`` and ``[76]`` to
+``clknet_5_18__leaf_clk_ring_regs`` (243 and 252 um away), and sign-off's
+clock edge check passed (28 of 28). The move put the two registers on an
+earlier leaf than the holding registers that they feed, and sign-off's
+hold check failed at three clk_ring endpoints at the fast corner, in both
+modes and at both periods (the hold paths do not depend on clk_dsp's
+period):
+
+.. code-block:: text
+
+   PASS  clocks       28 of 28 items passed
+   FAIL  slack        37 of 39 items passed
+           fail hold/func/fast_1p32V_m40C: -0.023084 ns (at least 0), u_ring.segment[75]$_DFF_PN0_/Q to u_ring.hold_threshold[0]$_DFF_PN0_/SCD; 3 of 20472 endpoints miss, by 0.04726 ns in all
+           fail hold/shift/fast_1p32V_m40C: -0.023095 ns (at least 0), u_ring.segment[75]$_DFF_PN0_/Q to u_ring.hold_threshold[0]$_DFF_PN0_/SCD; 3 of 20472 endpoints miss, by 0.04729 ns in all
+
+The three are ``segment[75]`` to ``hold_threshold[0]`` (-0.023 and
+-0.021 ns) and ``segment[76]`` to ``hold_threshold[1]`` (-0.004 ns). The
+ECO moved the clock pins after its hold repair, which covers the SRAM
+inputs only, so nothing repaired them. Every other check that had ended
+when this record was written passed, as in run 1; the own checks gave the
+same results as run 1 (floorplan utilization FAIL, scan and four-state
+reset PASS, clk_dsp skew 0.620 ns FAIL at both periods, stop_restart
+PASS).
 
 Releases 1.3 and 1.4
 --------------------

@@ -19,7 +19,7 @@ review of the plan is [doc/design_review.rst](doc/design_review.rst).
 ## Status: Release 1.5
 
 Release 1.5 is one layout of release 1.3's RTL (`revision` reads 1),
-outline, pins and pin order that is signed off unchanged at clk_dsp
+outline, pins and pin order, built to be signed off unchanged at clk_dsp
 6.25 ns and 7.143 ns (runs/release-1.5.rst). It is closed at 6.25 ns with
 the arithmetic mapped as prefix adders and Booth multipliers, the repair at
 global route sizing without buffering, the frame counter and the
@@ -29,17 +29,21 @@ onelayout-3.rst). `make signoff` builds it and signs it off at both
 periods; `make signoff-1.3` and `make signoff-1.4` rebuild the earlier
 releases.
 
-The figures below are those of the first release run (`make signoff` on a
-clean clone of aa23018, runs/release-1.5.rst). A third release run, with
-the ECO step that moves two far ring registers to a nearer clock leaf, was
-started on 4828b54; its verdicts are added when it ends.
+Release 1.5 is **not signed off**. Its last release run (run 3, `make
+signoff` on a clean clone of 4828b54) fails sign-off at both periods on one
+item, hold at three clk_ring paths (-0.023 ns at the fast corner), and two
+own checks (clk_dsp skew, utilization). Run 1 (aa23018) failed sign-off on
+the clock edge at two ring registers instead; run 3's ECO moved those two
+registers to a nearer leaf, which fixed the edge and made the hold misses
+(runs/release-1.5.rst). The figures below are sign-off's and the own
+checks' of runs 1 and 3, which share the routed database before the ECO.
 
 | Target | Limit | 160 MHz | 140 MHz | Source |
 |---|---|---|---|---|
 | Setup, slow corner, OCV (func) | >= 0; hand-off margin +0.10 ns at 160 MHz | +0.256 ns | +1.149 ns | sign-off slack, check_margin.py |
-| Hold, fast corner | >= 0 | +0.035 ns | +0.035 ns | sign-off slack |
+| Hold, fast corner | >= 0 | +0.035 ns (run 1); **-0.023 ns at three clk_ring paths** (run 3) | the same | sign-off slack |
 | Buffer chains near the worst slack | none | 0 at placement, tree, global route, route and ECO | the same layout | flow/buffer_chains.tcl |
-| Clock edges, typical corner | 150 ps | **324 ps at two ring registers** (run 1) | the same | sign-off clocks |
+| Clock edges, typical corner | 150 ps | **324 ps at two ring registers** (run 1); met (run 3) | the same | sign-off clocks |
 | clk_dsp skew, SRAMs counted | 0.6 ns | **0.620 ns** | 0.620 ns | make check-clocks |
 | Workload power, typical | 91 mW; 80 mW | 81.18 mW | 79.89 mW | sign-off power, goals |
 | Static IR drop | 3% | 0.103% | 0.092% | sign-off ir |
@@ -63,8 +67,11 @@ Open (signoff/pending and runs/release-1.5.rst):
   the wrapped-operator synthesis holds 7.7% more logic than release 1.4's
   in the same outline. CI therefore places release 1.3's layout, as in
   release 1.4.
-- In run 1 two ring registers had a 324 ps clock edge (sign-off FAIL at
-  both periods); run 3 carries the ECO step that fixes them.
+- Sign-off: run 1 failed the clock edge check at two ring registers
+  (324 ps); run 3's ECO moved them to a nearer clk_ring leaf (0.079 ns at
+  the slow corner), and three hold paths from them then miss by up to
+  0.023 ns, since the ECO repairs hold only at the SRAM inputs. A hold
+  repair after the move was not written in the time of this job.
 - Power at 140 MHz is 0.11 mW under its 80 mW goal.
 - ABC aborts (return code 134) while mapping the top module in the wrapped
   synthesis; Yosys reads its result and goes on, the netlist is complete
@@ -287,7 +294,7 @@ Open, none of them a sign-off item (signoff/pending is empty):
 
 | Release | Commit | Layout | Verdicts | Record |
 |---|---|---|---|---|
-| 1.5 (both grades, one layout) | in progress (runs 1 to 3 on aa23018, 84ad4dc, 4828b54) | dual with its post-route ECO (runs onelayout-1 to -3) | run 1: SIGNOFF FAIL at both periods on the clock edge check alone | runs/release-1.5.rst |
+| 1.5 (both grades, one layout) | 4828b54 (run 3; run 1 on aa23018) | dual with its post-route ECO (runs onelayout-1 to -3) | not signed off: SIGNOFF FAIL at both periods, run 1 on the clock edge check alone, run 3 on hold at three clk_ring paths alone; own checks miss clk_dsp skew and utilization | runs/release-1.5.rst |
 | 1.4 (160 MHz grade) | 91bf730 | grade160 (runs grade160-1 to -3) with its post-route ECO | `make signoff-160` SIGNOFF PASS, `--release` SIGNOFF PASS | runs/release-1.4.rst |
 | 1.3 | a15e362 | release 1.2's, with the metal ECO | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS | runs/release-1.3.rst |
 | 1.2 | 8edae5f | route-8 with the hold ECO | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS | runs/release-1.2.rst |
