@@ -127,8 +127,22 @@ period):
            fail hold/func/fast_1p32V_m40C: -0.023084 ns (at least 0), u_ring.segment[75]$_DFF_PN0_/Q to u_ring.hold_threshold[0]$_DFF_PN0_/SCD; 3 of 20472 endpoints miss, by 0.04726 ns in all
            fail hold/shift/fast_1p32V_m40C: -0.023095 ns (at least 0), u_ring.segment[75]$_DFF_PN0_/Q to u_ring.hold_threshold[0]$_DFF_PN0_/SCD; 3 of 20472 endpoints miss, by 0.04729 ns in all
 
+.. code-block:: text
+
+   SIGNOFF FAIL porthole_rx_dual_160 (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
 The three are ``segment[75]`` to ``hold_threshold[0]`` (-0.023 and
--0.021 ns) and ``segment[76]`` to ``hold_threshold[1]`` (-0.004 ns). The
+-0.021 ns) and ``segment[76]`` to ``hold_threshold[1]`` (-0.004 ns).
+
+Run 3's ``make signoff`` ended after 118 minutes with exit status 2. Its
+sign-off run at 140 MHz did not finish: the kernel's out-of-memory killer
+stopped it (exit 137) after its equivalence check, and also stopped the two
+``signoff run --release`` runs (one for each configuration) that had been
+started on the same database beside it. Four sign-off runs, the own checks
+and a CI run on one machine were more than its 47 GB; this was our
+scheduling, not a fault of the tools. Sign-off's ``slack`` and ``clocks``
+groups were then run alone at 140 MHz on run 3's database (``--only
+slack,clocks``, below). No ``--release`` run of release 1.5 finished. The
 ECO moved the clock pins after its hold repair, which covers the SRAM
 inputs only, so nothing repaired them. Every other check that had ended
 when this record was written passed, as in run 1; the own checks gave the

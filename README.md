@@ -72,6 +72,11 @@ Open (signoff/pending and runs/release-1.5.rst):
   the slow corner), and three hold paths from them then miss by up to
   0.023 ns, since the ECO repairs hold only at the SRAM inputs. A hold
   repair after the move was not written in the time of this job.
+- No `signoff run --release` of release 1.5 finished: the two started on
+  run 3's database, and run 3's own sign-off at 140 MHz, were stopped by
+  the out-of-memory killer when four sign-off runs shared the machine
+  (runs/release-1.5.rst). Run 3 at 140 MHz has only sign-off's slack and
+  clocks groups.
 - Power at 140 MHz is 0.11 mW under its 80 mW goal.
 - ABC aborts (return code 134) while mapping the top module in the wrapped
   synthesis; Yosys reads its result and goes on, the netlist is complete
