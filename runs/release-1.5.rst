@@ -142,7 +142,8 @@ started on the same database beside it. Four sign-off runs, the own checks
 and a CI run on one machine were more than its 47 GB; this was our
 scheduling, not a fault of the tools. Sign-off's ``slack`` and ``clocks``
 groups were then run alone at 140 MHz on run 3's database (``--only
-slack,clocks``, below). No ``--release`` run of release 1.5 finished. The
+slack,clocks``, below). No ``--release`` run of release 1.5 finished. runs/signoff.csv holds run
+3's figures at 160 MHz and run 1's at 140 MHz. The
 ECO moved the clock pins after its hold repair, which covers the SRAM
 inputs only, so nothing repaired them. Every other check that had ended
 when this record was written passed, as in run 1; the own checks gave the
