@@ -132,7 +132,13 @@ period):
    SIGNOFF FAIL porthole_rx_dual_160 (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 The three are ``segment[75]`` to ``hold_threshold[0]`` (-0.023 and
--0.021 ns) and ``segment[76]`` to ``hold_threshold[1]`` (-0.004 ns).
+-0.021 ns) and ``segment[76]`` to ``hold_threshold[1]`` (-0.004 ns). The
+ECO moved the clock pins after its hold repair, which covers the SRAM
+inputs only, so nothing repaired them. Every other check of the 160 MHz run
+passed, as in run 1. The own checks gave the same results as run 1:
+floorplan utilization FAIL, scan and four-state reset PASS, clk_dsp skew
+0.620 ns FAIL at both periods, stop_restart PASS at both periods, and
+MARGIN PASS (+0.256 ns, no chain).
 
 Run 3's ``make signoff`` ended after 118 minutes with exit status 2. Its
 sign-off run at 140 MHz did not finish: the kernel's out-of-memory killer
@@ -142,14 +148,17 @@ started on the same database beside it. Four sign-off runs, the own checks
 and a CI run on one machine were more than its 47 GB; this was our
 scheduling, not a fault of the tools. Sign-off's ``slack`` and ``clocks``
 groups were then run alone at 140 MHz on run 3's database (``--only
-slack,clocks``, below). No ``--release`` run of release 1.5 finished. runs/signoff.csv holds run
-3's figures at 160 MHz and run 1's at 140 MHz. The
-ECO moved the clock pins after its hold repair, which covers the SRAM
-inputs only, so nothing repaired them. Every other check that had ended
-when this record was written passed, as in run 1; the own checks gave the
-same results as run 1 (floorplan utilization FAIL, scan and four-state
-reset PASS, clk_dsp skew 0.620 ns FAIL at both periods, stop_restart
-PASS).
+slack,clocks``): setup +1.149 ns, hold -0.023 ns at the same three paths,
+and the clock groups' 28 checks passed.
+
+.. code-block:: text
+
+   FAIL  slack        37 of 39 items passed
+   PASS  clocks       28 of 28 items passed
+   SIGNOFF FAIL porthole_rx_dual_140 (not signed off): 1 passed; failed: slack; not run: ...
+
+No ``--release`` run of release 1.5 finished. runs/signoff.csv holds run
+3's figures at 160 MHz and run 1's at 140 MHz.
 
 Releases 1.3 and 1.4
 --------------------
