@@ -84,6 +84,10 @@ ECO_HOLD_NS = 0.060
 # layout keeps its hand-off margin of 0.1 ns with 50 ps over it.
 ECO_SETUP_NS = $(if $(filter dual%,$(VARIANT)),0.150,0.050)
 ECO_DELAY_CELL = sg13g2_dlygate4sd1_1
+# The one layout's ECO also repairs hold at register inputs under this bar
+# (flow/eco.tcl), since its clock pin moves change register arrivals.
+ECO_REGISTER_HOLD_NS = $(if $(filter dual%,$(VARIANT)),0.030)
+ECO_REGISTER_ARGS = $(if $(ECO_REGISTER_HOLD_NS),PRX_ECO_REGISTER_HOLD_NS=$(ECO_REGISTER_HOLD_NS))
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(call variant_config,$(ECO_VARIANT)) WORK_HOME=$(WORK) FLOW_VARIANT=$(ECO_VARIANT) \
 	VERILOG_FILES="$(call variant_verilog,$(ECO_VARIANT))"
@@ -93,10 +97,12 @@ eco: final
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	$(MAKE) --no-print-directory eco-slack ECO_DB=$(RESULTS)/6_final.odb ECO_TAG=before
 	$(MAKE) --no-print-directory eco-round ECO_ROUND=1 ECO_FROM=$(RESULTS)/6_final.odb ECO_TABLES=before
-	@if awk -v bar=$(ECO_HOLD_NS) '$$2 < bar' $(ECO_REPORTS)/sram_after_*.tsv | grep -q .; then \
+	@if awk -v bar=$(ECO_HOLD_NS) '$$2 < bar' $(ECO_REPORTS)/sram_after_*.tsv | grep -q . $(if $(ECO_REGISTER_HOLD_NS),|| \
+		awk -v bar=$(ECO_REGISTER_HOLD_NS) '$$2 < bar' $(ECO_REPORTS)/registers_after_*.tsv | grep -q .); then \
 		cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_round_1.odb; \
 		for mode in func shift; do \
 			mv $(ECO_REPORTS)/sram_after_$$mode.tsv $(ECO_REPORTS)/sram_round_1_$$mode.tsv; \
+			$(if $(ECO_REGISTER_HOLD_NS),mv $(ECO_REPORTS)/registers_after_$$mode.tsv $(ECO_REPORTS)/registers_round_1_$$mode.tsv;) \
 		done; \
 		$(MAKE) --no-print-directory eco-round ECO_ROUND=2 ECO_FROM=$(ECO_RESULTS)/eco_round_1.odb \
 			ECO_TABLES=round_1 || exit 1; \
@@ -115,6 +121,8 @@ eco-round:
 	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco_$(ECO_ROUND) PRX_ECO_FROM=$(ECO_FROM) \
 		PRX_ECO_TABLES="$(ECO_REPORTS)/sram_$(ECO_TABLES)_func.tsv $(ECO_REPORTS)/sram_$(ECO_TABLES)_shift.tsv" \
 		PRX_ECO_ROUND=$(ECO_ROUND) PRX_ECO_HOLD_NS=$(ECO_HOLD_NS) PRX_ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
+		$(if $(ECO_REGISTER_HOLD_NS),$(ECO_REGISTER_ARGS) PRX_ECO_REGISTER_TABLES="$(ECO_REPORTS)/registers_$(ECO_TABLES)_func.tsv \
+		$(ECO_REPORTS)/registers_$(ECO_TABLES)_shift.tsv") \
 		$(if $(filter $(FAST_VARIANTS),$(VARIANT)),PRX_ECO_SETUP_NS=$(ECO_SETUP_NS) \
 		PRX_ECO_OPENS=$(ECO_REPORTS)/opens_$(ECO_ROUND).txt) NUM_CORES=8 > /dev/null
 	@cat $(ECO_REPORTS)/eco_$(ECO_ROUND).rpt || { echo "eco: no report of round $(ECO_ROUND)"; exit 1; }
@@ -125,15 +133,19 @@ eco-round:
 
 # SRAM input slack of one database in both modes, side by side
 eco-slack:
-	@rm -f $(ECO_REPORTS)/sram_$(ECO_TAG)_func.tsv $(ECO_REPORTS)/sram_$(ECO_TAG)_shift.tsv
+	@rm -f $(ECO_REPORTS)/sram_$(ECO_TAG)_func.tsv $(ECO_REPORTS)/sram_$(ECO_TAG)_shift.tsv \
+		$(ECO_REPORTS)/registers_$(ECO_TAG)_func.tsv $(ECO_REPORTS)/registers_$(ECO_TAG)_shift.tsv
 	@for mode in func shift; do \
 		$(ORFS_ECO) run RUN_SCRIPT=flow/eco_slack.tcl RUN_LOG_NAME_STEM=eco_slack_$(ECO_TAG)_$$mode \
 			PRX_ECO_DB=$(ECO_DB) PRX_MODE=$$mode PRX_ECO_TABLE=$(ECO_REPORTS)/sram_$(ECO_TAG)_$$mode.tsv \
+			$(if $(ECO_REGISTER_HOLD_NS),$(ECO_REGISTER_ARGS) PRX_ECO_REGISTER_TABLE=$(ECO_REPORTS)/registers_$(ECO_TAG)_$$mode.tsv) \
 			> /dev/null & \
 	done; wait
 	@for mode in func shift; do \
 		test -s $(ECO_REPORTS)/sram_$(ECO_TAG)_$$mode.tsv || \
 			{ echo "eco: no SRAM input table for $(ECO_TAG) in $$mode mode"; exit 1; }; \
+		$(if $(ECO_REGISTER_HOLD_NS),test -f $(ECO_REPORTS)/registers_$(ECO_TAG)_$$mode.tsv || \
+			{ echo "eco: no register input table for $(ECO_TAG) in $$mode mode"; exit 1; };) \
 	done
 
 picture-eco:

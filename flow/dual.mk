@@ -59,3 +59,8 @@ export PRX_ECO_SRAM_SLEW_NS = 0.565
 # leaf of its tree (two ring registers 500 um from theirs read 324 ps at
 # the typical corner in the first release run; sign-off allows 150).
 export PRX_ECO_CLOCK_SLEW_NS = 0.2
+# A clk_dsp clock gate whose registers come more than 0.57 ns after the
+# clock's earliest sink loses delay buffers from the chain in front of it
+# (the event FIFO's word gates read 0.620 ns of skew in run 3; the target is
+# 0.6 ns with the SRAM clock pins counted).
+export PRX_ECO_SKEW_NS = 0.57

@@ -44,6 +44,43 @@ dict for {pin hold} $worst {
 }
 utl::info FLW 961 "[dict size $worst] SRAM inputs read, [llength $repairs] below $target ns of hold slack"
 
+# Register inputs (the one layout)
+# Every other data input under PRX_ECO_REGISTER_HOLD_NS in either mode, from
+# the register tables (flow/eco_slack.tcl). The ECO's own clock pin moves
+# can take such an input under the bar: run 3 moved two ring registers to a
+# nearer, earlier leaf, and their scan and data paths into the gated hold
+# register missed hold by 23 ps. An input with less than a nanosecond of
+# setup slack is only reported, since a delay cell would cost its setup.
+set register_repairs {}
+if {[info exists ::env(PRX_ECO_REGISTER_HOLD_NS)] && $::env(PRX_ECO_REGISTER_HOLD_NS) ne ""} {
+  set register_worst [dict create]
+  foreach table $::env(PRX_ECO_REGISTER_TABLES) {
+    set channel [open $table]
+    foreach line [split [string trim [read $channel]] \n] {
+      if {$line eq ""} {
+        continue
+      }
+      lassign $line pin hold setup
+      if {![dict exists $register_worst $pin] || $hold < [lindex [dict get $register_worst $pin] 0]} {
+        dict set register_worst $pin [list $hold $setup]
+      }
+    }
+    close $channel
+  }
+  dict for {pin slacks} $register_worst {
+    lassign $slacks hold setup
+    if {$hold >= $::env(PRX_ECO_REGISTER_HOLD_NS)} {
+      continue
+    }
+    if {$setup < 1.0} {
+      utl::warn FLW 969 "$pin: $hold ns of hold slack, left alone with $setup ns of setup slack"
+      continue
+    }
+    lappend register_repairs $pin
+  }
+  utl::info FLW 970 "[dict size $register_worst] register inputs read, [llength $register_repairs] to repair"
+}
+
 # Setup repair (the 160 MHz grade)
 # With PRX_ECO_SETUP_NS set, the first round also sizes up cells on paths
 # under that setup slack at the slow corner, on the layout extracted as
@@ -53,7 +90,7 @@ set setup_eco [expr {[info exists ::env(PRX_ECO_SETUP_NS)] && $::env(PRX_ECO_SET
 
 set report [open $::env(REPORTS_DIR)/eco_$round.rpt w]
 puts $report "round $round: SRAM inputs: [dict size $worst], below $target ns: [llength $repairs]"
-if {[llength $repairs] == 0 && !$setup_eco} {
+if {[llength $repairs] == 0 && [llength $register_repairs] == 0 && !$setup_eco} {
   puts $report "nothing to repair"
   close $report
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -145,6 +182,28 @@ dict for {net_name loads} $groups {
   incr index
 }
 utl::info FLW 963 "$index delay cells take $moved SRAM inputs"
+
+# Delay cells at register inputs
+# The inputs of one register on one net (its data and scan inputs on a
+# scan-stitched net) share a cell, placed at the register.
+set register_groups [dict create]
+set register_insts [dict create]
+foreach name $register_repairs {
+  set pin [get_pins $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  set key "[[$iterm getNet] getName]/[[$iterm getInst] getName]"
+  dict lappend register_groups $key $pin
+  dict set register_insts $key [$iterm getInst]
+}
+set register_cells 0
+dict for {key pins} $register_groups {
+  lassign [[dict get $register_insts $key] getLocation] x y
+  insert_buffer -buffer_cell $delay_cell -load_pins $pins \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_hold_register_${round}_$register_cells -net_name eco_hold_register_net_${round}_$register_cells
+  utl::info FLW 971 "[join [lmap pin $pins {get_full_name $pin}]] behind eco_hold_register_${round}_$register_cells"
+  incr register_cells
+}
 
 set resized {}
 set swapped {}
@@ -422,6 +481,124 @@ if {$setup_eco && [info exists ::env(PRX_ECO_CLOCK_SLEW_NS)] && $::env(PRX_ECO_C
   }
 }
 
+# Late clock gate trees (the one layout)
+# With PRX_ECO_SKEW_NS set, each clk_dsp clock gate whose latest register
+# comes more than that after the clock's earliest sink (SRAM clock pins
+# counted), at the slow corner on the extracted wires, loses delay buffers
+# from the chain that flow/clock_taps.tcl put in front of it, nearest the
+# gate first, until the delay taken out covers the excess. In run 3 the
+# event FIFO's word gates came out of routing up to 0.62 ns after a lane
+# register and the SRAMs. A chain is cut only as far as the gate's enable
+# and its registers' inputs keep the setup margin of this ECO, and no
+# register goes ahead of the earliest sink. The band taps keep their chains:
+# their registers drive the SRAM inputs, whose hold is already at its bar.
+set vacated {}
+if {$setup_eco && [info exists ::env(PRX_ECO_SKEW_NS)] && $::env(PRX_ECO_SKEW_NS) ne ""} {
+  source [file join [file dirname [info script]] clock_taps.tcl]
+  set dsp_arrivals [dict create]
+  set earliest 1e9
+  # Keyed by database instance name, whose brackets are escaped
+  foreach pin [all_registers -clock clk_dsp -clock_pins -edge_triggered] {
+    set arrival [get_property $pin arrival_max_rise]
+    dict set dsp_arrivals [[[sta::sta_to_db_pin $pin] getInst] getName] $arrival
+    set earliest [expr {min($earliest, $arrival)}]
+  }
+  set cut_buffers 0
+  foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+      continue
+    }
+    set latest -1e9
+    set first 1e9
+    set margin 1e9
+    set inside 1
+    foreach name [clock_taps::registers [[$gate findITerm GCLK] getNet]] {
+      if {![dict exists $dsp_arrivals $name]} {
+        set inside 0
+        break
+      }
+      set arrival [dict get $dsp_arrivals $name]
+      set latest [expr {max($latest, $arrival)}]
+      set first [expr {min($first, $arrival)}]
+      foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack ne ""} {
+          set margin [expr {min($margin, $slack)}]
+        }
+      }
+    }
+    set excess [expr {$latest - $earliest - $::env(PRX_ECO_SKEW_NS)}]
+    if {!$inside || $latest < 0 || $excess <= 0} {
+      continue
+    }
+    set enable_slack [get_property [get_pins "[$gate getName]/GATE"] slack_max]
+    if {$enable_slack ne "INF" && $enable_slack ne ""} {
+      set margin [expr {min($margin, $enable_slack)}]
+    }
+    set allowed [expr {min($first - $earliest, $margin - $::env(PRX_ECO_SETUP_NS))}]
+
+    # The chain above the gate, nearest first
+    set chain {}
+    set net [[$gate findITerm CLK] getNet]
+    while {1} {
+      set driver NULL
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$driver eq "NULL" || $loads != 1 || ![string match clock_delay* [$driver getName]]} {
+        break
+      }
+      lappend chain $driver
+      set net [[$driver findITerm A] getNet]
+    }
+
+    set removed 0.0
+    set cut {}
+    foreach buffer $chain {
+      set delay [expr {[get_property [get_pins "[$buffer getName]/X"] arrival_max_rise] -
+        [get_property [get_pins "[$buffer getName]/A"] arrival_max_rise]}]
+      if {$removed >= $excess || $removed + $delay > $allowed} {
+        break
+      }
+      set removed [expr {$removed + $delay}]
+      lappend cut $buffer
+    }
+    utl::info FLW 996 [format "%s: latest register %.3f ns, %.3f ns over the earliest sink's %.3f ns plus %.2f,\
+      %d of %d delay buffers cut (%.3f ns, %.3f ns allowed)" [$gate getName] $latest $excess $earliest \
+      $::env(PRX_ECO_SKEW_NS) [llength $cut] [llength $chain] $removed $allowed]
+    puts $report [format "late gate %s: latest register %.3f ns, %d delay buffers cut, %.3f ns" \
+      [$gate getName] $latest [llength $cut] $removed]
+    foreach buffer $cut {
+      set input_net [[$buffer findITerm A] getNet]
+      set output_net [[$buffer findITerm X] getNet]
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set load $iterm
+        }
+      }
+      set box [$buffer getBBox]
+      lappend vacated [list [$buffer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$buffer getOrient] PLACED]
+      puts $report "cut [$buffer getName] [[$buffer getMaster] getName]"
+      $load disconnect
+      odb::dbInst_destroy $buffer
+      $load connect $input_net
+      set clock_rehomed [lsearch -all -inline -exact -not $clock_rehomed [$output_net getName]]
+      odb::dbNet_destroy $output_net
+      if {[$input_net getName] ni $clock_rehomed} {
+        lappend clock_rehomed [$input_net getName]
+      }
+      incr cut_buffers
+    }
+  }
+  utl::info FLW 997 "$cut_buffers delay buffers cut in front of late clock gates"
+}
+
 # Legalize the new cells only
 # Start cells stay locked until routing is done, so that antenna diodes too
 # go into free sites.
@@ -622,6 +799,11 @@ foreach filler $fillers {
   incr refilled
 }
 
+# Sites of the cut clock buffers are filled as well
+foreach gap $vacated {
+  lappend displaced $gap
+}
+
 set fill_masters [lsort -command {apply {{a b} {expr {[$b getWidth] - [$a getWidth]}}}} \
   [lmap name $::env(FILL_CELLS) {[ord::get_db] findMaster $name}]]
 set gap_fill 0
@@ -670,13 +852,17 @@ utl::info FLW 962 "[llength $added] cells added, $refilled fill cells back in pl
 check_placement -verbose
 
 global_connect
-puts $report "cells added: [llength $added], $index $delay_cell for $moved SRAM inputs and [expr {[llength $added] - $index}] antenna diodes"
+puts $report "cells added: [llength $added], $index $delay_cell for $moved SRAM inputs, $register_cells for\
+  [llength $register_repairs] register inputs and [expr {[llength $added] - $index - $register_cells}] antenna diodes"
 puts $report "fill cells covered: [llength $displaced], new fill cells: $gap_fill"
 puts $report "nets routed again: [llength $rerouted]"
 puts $report "antenna rounds: $rounds"
 puts $report "wires of nets with a rule back as written: $restored, changed by the router: [llength $changed]"
 foreach name $repairs {
   puts $report "repaired $name [dict get $worst $name]"
+}
+foreach name $register_repairs {
+  puts $report "repaired register input $name [lindex [dict get $register_worst $name] 0]"
 }
 close $report
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

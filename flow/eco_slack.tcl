@@ -42,13 +42,13 @@ if {[llength $pins] == 0} {
 }
 
 # Worst path to each pin, read from the endpoint summary
-proc endpoint_slacks {side corner pins file} {
+proc endpoint_slacks {side corner pins file {cells RM_IHPSG13_}} {
   report_checks -path_delay $side -corner $corner -to $pins -format end \
     -group_path_count 100000 -endpoint_path_count 1 -digits 4 > $file
   set channel [open $file]
   set slacks [dict create]
   foreach line [split [read $channel] \n] {
-    if {[regexp {^(\S+) \(RM_IHPSG13_\S+\)\s+\S+\s+\S+\s+(\S+) \((MET|VIOLATED)\)$} $line -> pin slack]} {
+    if {[regexp "^(\\S+) \\(${cells}\\S+\\)\\s+\\S+\\s+\\S+\\s+(\\S+) \\((MET|VIOLATED)\\)\$" $line -> pin slack]} {
       dict set slacks $pin $slack
     }
   }
@@ -68,3 +68,38 @@ dict for {pin slack} $hold {
 }
 close $table
 utl::info FLW 960 "[dict size $hold] SRAM inputs timed in $::env(PRX_MODE) mode"
+
+# Register inputs near the hold bar (the one layout)
+# The ECO's clock pin moves change register arrivals, so the one layout's
+# ECO also times every other data input: each one under twice the bar at the
+# fast corner goes into PRX_ECO_REGISTER_TABLE with its setup slack. An
+# empty table is a result too.
+if {[info exists ::env(PRX_ECO_REGISTER_HOLD_NS)] && $::env(PRX_ECO_REGISTER_HOLD_NS) ne ""} {
+  set limit [expr {2 * $::env(PRX_ECO_REGISTER_HOLD_NS)}]
+  set file ${base}_register_hold.rpt
+  report_checks -path_delay min -corner fast -format end -slack_max $limit \
+    -group_path_count 100000 -endpoint_path_count 1 -digits 4 > $file
+  set channel [open $file]
+  set register_hold [dict create]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+) \(sg13g2_\S+\)\s+\S+\s+\S+\s+(\S+) \((MET|VIOLATED)\)$} $line -> pin slack]} {
+      if {![dict exists $register_hold $pin] || $slack < [dict get $register_hold $pin]} {
+        dict set register_hold $pin $slack
+      }
+    }
+  }
+  close $channel
+  set register_setup [dict create]
+  if {[dict size $register_hold]} {
+    set register_setup [endpoint_slacks max slow [get_pins [dict keys $register_hold]] ${base}_register_setup.rpt sg13g2_]
+  }
+  set table [open $::env(PRX_ECO_REGISTER_TABLE) w]
+  dict for {pin slack} $register_hold {
+    if {![dict exists $register_setup $pin]} {
+      error "register input $pin: hold slack read, no setup slack"
+    }
+    puts $table "$pin $slack [dict get $register_setup $pin]"
+  }
+  close $table
+  utl::info FLW 968 "[dict size $register_hold] register inputs under $limit ns of hold slack in $::env(PRX_MODE) mode"
+}
