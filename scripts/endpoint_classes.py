@@ -10,7 +10,8 @@ Each failing endpoint's worst path falls in the first class that matches:
   port         it starts or ends at a port
   logic:UNIT   every other register-to-register path, by the endpoint's unit
 Prints, for each class, the count of failing endpoints, WNS and TNS, and the
-worst path's start and end. A row that can't be read stops the script.
+worst path's start and end; with --paths, also each class's worst path, pin
+by pin with its arrival. A row that can't be read stops the script.
 """
 import argparse
 import collections
@@ -49,6 +50,7 @@ def classify(row):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("table")
+    parser.add_argument("--paths", action="store_true", help="print each class's worst path")
     args = parser.parse_args()
     classes = collections.OrderedDict()
     rows = 0
@@ -68,6 +70,7 @@ def main():
             if entry["worst"] is None or slack < entry["wns"]:
                 entry["wns"] = slack
                 entry["worst"] = (row[2], row[3])
+                entry["row"] = row
             rows += 1
     print(f"{'class':34s} {'ends':>5s} {'WNS ns':>8s} {'TNS ns':>8s}  worst path")
     for name, entry in sorted(classes.items(), key=lambda item: item[1]["wns"]):
@@ -76,6 +79,14 @@ def main():
     total = sum(e["tns"] for e in classes.values())
     worst = min((e["wns"] for e in classes.values()), default=0.0)
     print(f"{'all':34s} {rows:5d} {worst:8.3f} {total:8.3f}")
+    if not args.paths:
+        return
+    for name, entry in sorted(classes.items(), key=lambda item: item[1]["wns"]):
+        row = entry["row"]
+        print(f"\n{name}: slack {float(row[0]):.3f} ns ({row[1]}), {row[2]} ({row[4]}) to {row[3]} ({row[5]})")
+        for point in row[7].split(" "):
+            pin, cell, arrival = point.split("|")
+            print(f"  {float(arrival):8.3f}  {pin} ({cell})")
 
 
 if __name__ == "__main__":
