@@ -61,17 +61,18 @@ Releases 1.3 (140 MHz, ``make signoff-1.3``) and 1.4 (160 MHz, ``make
 signoff-1.4``) are layouts of their own and stay buildable; their views
 come from ``make views-1.3`` and ``make views-1.4``.
 
-The one layout is not signed off (runs/release-1.5.rst). Its figures that a
-chip team uses (release 1.5's first release run):
+The one layout is signed off at both periods (runs/release-1.5.rst, run
+4); its floorplan check misses utilization (54.9% placed in release 1.3's
+outline). Its figures that a chip team uses:
 
-* workload power at the typical corner 81.18 mW at 160 MHz (clock trees
-  19.24, flip-flops 32.87, macros 20.43, other logic 8.63 mW) and 79.89 mW
+* workload power at the typical corner 81.13 mW at 160 MHz (clock trees
+  19.20, flip-flops 32.87, macros 20.43, other logic 8.63 mW) and 79.85 mW
   at 140 MHz;
 * static IR drop 0.103% (1.24 mV) at 160 MHz;
 * setup slack +0.256 ns at 160 MHz and +1.149 ns at 140 MHz at the slow
   corner, hold +0.035 ns at the fast corner;
-* clk_dsp's skew with the SRAM clock pins counted is 0.620 ns, over the
-  0.6 ns target (an open item of release 1.5).
+* clk_dsp's insertion 2.385 ns and skew 0.543 ns with the SRAM clock pins
+  counted, at the slow corner.
 
 Hand-off views
 --------------

@@ -258,6 +258,24 @@ its hold equalled function mode's. DRC is the router's count.
      - 0
      - 1,237,637
      - 57.8%
+   * - :doc:`onelayout-4`, area synthesis
+     - clock tree (stopped in global route)
+     - -0.72 (tree stage)
+     - -2.87
+     - 0.09 (tree stage)
+     - not read
+     - not read
+     - 1,115,847 (placed)
+     - 54.0% (placed)
+   * - release 1.5 run 4 (:doc:`release-1.5`)
+     - ECO, whole sign-off at both periods
+     - 0.256 (160 MHz), 1.149 (140 MHz)
+     - 0.000
+     - 0.035
+     - 0
+     - 0
+     - 1,237,599
+     - 57.8%
 
 Cell area counts every standard cell, and utilization adds the 623,167 um2 of
 macros over the 3,220,567 um2 core. place-1 and place-2 ran on the RTL while
@@ -282,5 +300,7 @@ grade160-3's routed DEF exactly) with the same ECO, and
 ``routed_grade160_eco.png`` is that layout.
 The onelayout runs time clk_dsp at 6.25 ns. onelayout-3 and release 1.5's
 first run are the same flow; ``routed_onelayout_2.png`` is onelayout-2 and
-``routed_dual_eco.png`` release 1.5's first run. :doc:`onelayout-1` is the
-plan, from release 1.4's database.
+``routed_dual_eco.png`` release 1.5's fourth run, the release. :doc:`onelayout-1` is the
+plan, from release 1.4's database. The onelayout-4 row is its area
+synthesis trial, whose figures are the flow's at the tree stage; run 4's
+flow before the ECO is run 3's, which is run 1's.

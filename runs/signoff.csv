@@ -33,6 +33,40 @@ porthole_rx_160,setup_slack_ns,0.025119
 porthole_rx_160,synth_cells,106107
 porthole_rx_160,timed_endpoints,44375
 porthole_rx_160,wire_length_um,3.1788e+06
+porthole_rx_dual_140,bench_cycles,690796
+porthole_rx_dual_140,bench_frame_cycles,263
+porthole_rx_dual_140,bench_stream_end_ns,4.90384e+06
+porthole_rx_dual_140,bench_stream_start_ns,4.25936e+06
+porthole_rx_dual_140,cell_area_um2,1.2376e+06
+porthole_rx_dual_140,core_area_um2,3.22057e+06
+porthole_rx_dual_140,die_area_um2,3.30119e+06
+porthole_rx_dual_140,excepted_endpoints,4456
+porthole_rx_dual_140,exceptions,40
+porthole_rx_dual_140,hold_slack_ns,0.034883
+porthole_rx_dual_140,max_delays_ns,7
+porthole_rx_dual_140,period_ns,7.143
+porthole_rx_dual_140,power_mw,79.8458
+porthole_rx_dual_140,setup_slack_ns,1.14927
+porthole_rx_dual_140,synth_cells,47154
+porthole_rx_dual_140,timed_endpoints,44465
+porthole_rx_dual_140,wire_length_um,3.43524e+06
+porthole_rx_dual_160,bench_cycles,789353
+porthole_rx_dual_160,bench_frame_cycles,263
+porthole_rx_dual_160,bench_stream_end_ns,4.90287e+06
+porthole_rx_dual_160,bench_stream_start_ns,4.25896e+06
+porthole_rx_dual_160,cell_area_um2,1.2376e+06
+porthole_rx_dual_160,core_area_um2,3.22057e+06
+porthole_rx_dual_160,die_area_um2,3.30119e+06
+porthole_rx_dual_160,excepted_endpoints,4456
+porthole_rx_dual_160,exceptions,40
+porthole_rx_dual_160,hold_slack_ns,0.034883
+porthole_rx_dual_160,max_delays_ns,6.1
+porthole_rx_dual_160,period_ns,6.25
+porthole_rx_dual_160,power_mw,81.1318
+porthole_rx_dual_160,setup_slack_ns,0.25627
+porthole_rx_dual_160,synth_cells,47154
+porthole_rx_dual_160,timed_endpoints,44465
+porthole_rx_dual_160,wire_length_um,3.43524e+06
 porthole_rx_eco,bench_cycles,690796
 porthole_rx_eco,bench_frame_cycles,263
 porthole_rx_eco,bench_stream_end_ns,4.90384e+06
@@ -67,37 +101,3 @@ porthole_rx_metal,setup_slack_ns,0.637842
 porthole_rx_metal,synth_cells,106107
 porthole_rx_metal,timed_endpoints,44358
 porthole_rx_metal,wire_length_um,3.16012e+06
-porthole_rx_dual_140,bench_cycles,690796
-porthole_rx_dual_140,bench_frame_cycles,263
-porthole_rx_dual_140,bench_stream_end_ns,4.90384e+06
-porthole_rx_dual_140,bench_stream_start_ns,4.25936e+06
-porthole_rx_dual_140,cell_area_um2,1.23764e+06
-porthole_rx_dual_140,core_area_um2,3.22057e+06
-porthole_rx_dual_140,die_area_um2,3.30119e+06
-porthole_rx_dual_140,excepted_endpoints,4456
-porthole_rx_dual_140,exceptions,40
-porthole_rx_dual_140,hold_slack_ns,0.034853
-porthole_rx_dual_140,max_delays_ns,7
-porthole_rx_dual_140,period_ns,7.143
-porthole_rx_dual_140,power_mw,79.8877
-porthole_rx_dual_140,setup_slack_ns,1.14927
-porthole_rx_dual_140,synth_cells,47154
-porthole_rx_dual_140,timed_endpoints,44465
-porthole_rx_dual_140,wire_length_um,3.4371e+06
-porthole_rx_dual_160,bench_cycles,789353
-porthole_rx_dual_160,bench_frame_cycles,263
-porthole_rx_dual_160,bench_stream_end_ns,4.90287e+06
-porthole_rx_dual_160,bench_stream_start_ns,4.25896e+06
-porthole_rx_dual_160,cell_area_um2,1.23764e+06
-porthole_rx_dual_160,core_area_um2,3.22057e+06
-porthole_rx_dual_160,die_area_um2,3.30119e+06
-porthole_rx_dual_160,excepted_endpoints,4456
-porthole_rx_dual_160,exceptions,40
-porthole_rx_dual_160,hold_slack_ns,-0.023095
-porthole_rx_dual_160,max_delays_ns,6.1
-porthole_rx_dual_160,period_ns,6.25
-porthole_rx_dual_160,power_mw,81.1754
-porthole_rx_dual_160,setup_slack_ns,0.256271
-porthole_rx_dual_160,synth_cells,47154
-porthole_rx_dual_160,timed_endpoints,44465
-porthole_rx_dual_160,wire_length_um,3.43553e+06

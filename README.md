@@ -19,69 +19,69 @@ review of the plan is [doc/design_review.rst](doc/design_review.rst).
 ## Status: Release 1.5
 
 Release 1.5 is one layout of release 1.3's RTL (`revision` reads 1),
-outline, pins and pin order, built to be signed off unchanged at clk_dsp
-6.25 ns and 7.143 ns (runs/release-1.5.rst). It is closed at 6.25 ns with
-the arithmetic mapped as prefix adders and Booth multipliers, the repair at
-global route sizing without buffering, the frame counter and the
-derotator's frame tag placed beside their control, and the SRAM clocks up
-to 0.55 ns ahead of the latest register (runs/onelayout-1.rst to
-onelayout-3.rst). `make signoff` builds it and signs it off at both
+outline, pins and pin order, signed off unchanged at clk_dsp 6.25 ns
+(160 MHz) and 7.143 ns (140 MHz) (runs/release-1.5.rst). It is closed at
+6.25 ns with the arithmetic mapped as prefix adders and Booth multipliers,
+the repair at global route sizing without buffering, the frame counter and
+the derotator's frame tag placed beside their control, and the SRAM clocks
+up to 0.55 ns ahead of the latest register (runs/onelayout-1.rst to
+onelayout-3.rst). Its post-route ECO also repairs hold at register inputs
+and takes delay buffers out in front of late clock gates
+(runs/onelayout-4.rst). `make signoff` builds it and signs it off at both
 periods; `make signoff-1.3` and `make signoff-1.4` rebuild the earlier
 releases.
 
-Release 1.5 is **not signed off**. Its last release run (run 3, `make
-signoff` on a clean clone of 4828b54) fails sign-off at both periods on one
-item, hold at three clk_ring paths (-0.023 ns at the fast corner), and two
-own checks (clk_dsp skew, utilization). Run 1 (aa23018) failed sign-off on
-the clock edge at two ring registers instead; run 3's ECO moved those two
-registers to a nearer leaf, which fixed the edge and made the hold misses
-(runs/release-1.5.rst). The figures below are sign-off's and the own
-checks' of runs 1 and 3, which share the routed database before the ECO.
+Sign-off passes at both periods: `make signoff` on a clean clone of
+d302f34 (run 4) gave **SIGNOFF PASS** for
+`signoff/porthole_rx_dual_160.toml` and `porthole_rx_dual_140.toml` (28
+checks each) on one database, `signoff run --release` on both
+configurations gave **SIGNOFF PASS** (29 checks each, record included),
+and the margin and chain check passed. Of the own checks, scan, four-state
+reset, clocks with the SRAMs counted and the seeds passed at both periods,
+but the floorplan check **fails on utilization** (54.9% placed against 52
++- 2), so `make signoff` ends with exit status 2. Release 1.5 is therefore
+not fully signed off by the project's rule, which needs every own check
+too; utilization stays open in signoff/pending. The figures below are run 4's.
 
 | Target | Limit | 160 MHz | 140 MHz | Source |
 |---|---|---|---|---|
-| Setup, slow corner, OCV (func) | >= 0; hand-off margin +0.10 ns at 160 MHz | +0.256 ns | +1.149 ns | sign-off slack, check_margin.py |
-| Hold, fast corner | >= 0 | +0.035 ns (run 1); **-0.023 ns at three clk_ring paths** (run 3) | the same | sign-off slack |
+| Setup, slow corner, OCV | >= 0; hand-off margin +0.10 ns at 160 MHz | +0.256 ns (func), +2.784 ns (shift) | +1.149 ns, +3.684 ns | sign-off slack, check_margin.py |
+| Hold, fast corner | >= 0; SRAM inputs 30 ps | +0.035 ns; SRAM inputs +0.061 ns | the same | sign-off slack, make eco |
 | Buffer chains near the worst slack | none | 0 at placement, tree, global route, route and ECO | the same layout | flow/buffer_chains.tcl |
-| Clock edges, typical corner | 150 ps | **324 ps at two ring registers** (run 1); met (run 3) | the same | sign-off clocks |
-| clk_dsp skew, SRAMs counted | 0.6 ns | **0.620 ns** | 0.620 ns | make check-clocks |
-| Workload power, typical | 91 mW; 80 mW | 81.18 mW | 79.89 mW | sign-off power, goals |
+| Clock insertion, slow | 2.7 ns | clk_dsp 2.385, clk_ring 2.028 | the same | make check-clocks |
+| Clock skew, slow | clk_dsp 0.6 ns with the SRAMs, others 0.8 | clk_dsp 0.543, clk_adc 0.514, clk_ring 0.462, clk_sys 0.027 | the same | make check-clocks |
+| Clock edges, typical corner | 150 ps | 138.1 ps | the same | sign-off clocks |
+| Recovery; release in one period | met | dsp +2.482 ns in 6.25 | +3.375 ns in 7.143 | make check-clocks |
+| Workload power, typical | 91 mW; 80 mW | 81.13 mW | 79.85 mW | sign-off power, goals |
 | Static IR drop | 3% | 0.103% | 0.092% | sign-off ir |
 | Frame cycles | 270 | 263 | 263 | bench |
 | Stop-restart, seeds 1 to 3 | zero errors | pass (RTL and routed netlist) | pass | bench, gatesim, check-seeds |
+| Coverage; mutants | 90%; 85% of 30, 70% of 20 | 99.5/98.7%; 86.7/80% | 99.5/98.7%; 90/85% | sign-off |
+| Outline, pins, order; LEF | release 1.3's | 2,298.24 x 1,436.40 um, 122 pins | the same | check_floorplan, sign-off |
 | Utilization | 52% (check: 52 +- 2 placed) | **54.9% placed**, 57.8% routed | the same layout | check_floorplan, sign-off |
 | DRC, LVS, antenna, layers | 0, match | met | met | sign-off |
 
 Closed in release 1.5: the chains of single-load buffers (none at any
 stage, against release 1.4's 1 to 4), the hand-off margin (+0.256 ns at
 160 MHz, the SRAM reads now the worst class), the butterfly's and the frame
-counter's ripples (mapped as prefix adders), and clk_dsp's skew with the
-SRAMs counted at 140 MHz improved from release 1.3's 0.920 ns.
+counter's ripples (mapped as prefix adders), clk_dsp's skew with the SRAMs
+counted (0.543 ns at both periods, against release 1.3's 0.920 ns), and the
+clock edge and hold misses of the first and third release runs.
 
 Open (signoff/pending and runs/release-1.5.rst):
 
-- clk_dsp's skew with the SRAM clock pins counted is 0.620 ns against
-  0.6 ns at both periods (own check). An ECO step that delayed the early
-  sinks broke SRAM input hold and was taken out.
-- Utilization is 54.9% at placement against the floorplan check's 52 +- 2:
-  the wrapped-operator synthesis holds 7.7% more logic than release 1.4's
-  in the same outline. CI therefore places release 1.3's layout, as in
-  release 1.4.
-- Sign-off: run 1 failed the clock edge check at two ring registers
-  (324 ps); run 3's ECO moved them to a nearer clk_ring leaf (0.079 ns at
-  the slow corner), and three hold paths from them then miss by up to
-  0.023 ns, since the ECO repairs hold only at the SRAM inputs. A hold
-  repair after the move was not written in the time of this job.
-- No `signoff run --release` of release 1.5 finished: the two started on
-  run 3's database, and run 3's own sign-off at 140 MHz, were stopped by
-  the out-of-memory killer when four sign-off runs shared the machine
-  (runs/release-1.5.rst). Run 3 at 140 MHz has only sign-off's slack and
-  clocks groups.
-- Power at 140 MHz is 0.11 mW under its 80 mW goal.
+- Utilization is 54.9% at placement against the floorplan check's 52 +- 2,
+  in release 1.3's outline, so the die area is release 1.3's. The
+  wrapped-operator synthesis holds 77,375 um2 more logic than release
+  1.3's. Three mappings of the logic around the operators were tried; the
+  only one that reaches 54.0% (ABC's area script) takes the frame counter
+  back to -0.72 ns at the tree stage (runs/onelayout-4.rst). CI places
+  release 1.3's layout, as in release 1.4.
+- Power at 140 MHz is 0.15 mW under its 80 mW goal.
 - ABC aborts (return code 134) while mapping the top module in the wrapped
-  synthesis; Yosys reads its result and goes on, the netlist is complete
-  (`check -assert -mapped`) and sign-off's equivalence proves it against
-  the RTL. The cause was not looked into.
+  synthesis. It does so after writing its result, in an assertion of its
+  own `&verify`; Yosys reads the result, and sign-off's equivalence proves
+  the netlist against the RTL.
 - The SRAM clock step measures its lead from the latest clk_dsp sink at the
   tree stage, which is a spare flop (2.414 ns against 2.345 ns for the
   latest working register).
@@ -299,7 +299,7 @@ Open, none of them a sign-off item (signoff/pending is empty):
 
 | Release | Commit | Layout | Verdicts | Record |
 |---|---|---|---|---|
-| 1.5 (both grades, one layout) | 4828b54 (run 3; run 1 on aa23018) | dual with its post-route ECO (runs onelayout-1 to -3) | not signed off: SIGNOFF FAIL at both periods, run 1 on the clock edge check alone, run 3 on hold at three clk_ring paths alone; own checks miss clk_dsp skew and utilization | runs/release-1.5.rst |
+| 1.5 (both grades, one layout) | d302f34 (run 4) | dual with its post-route ECO (runs onelayout-1 to -4) | sign-off SIGNOFF PASS at 160 and 140 MHz, `--release` SIGNOFF PASS for both; not fully signed off: the own floorplan check misses utilization (54.9%) | runs/release-1.5.rst |
 | 1.4 (160 MHz grade) | 91bf730 | grade160 (runs grade160-1 to -3) with its post-route ECO | `make signoff-160` SIGNOFF PASS, `--release` SIGNOFF PASS | runs/release-1.4.rst |
 | 1.3 | a15e362 | release 1.2's, with the metal ECO | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS | runs/release-1.3.rst |
 | 1.2 | 8edae5f | route-8 with the hold ECO | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS | runs/release-1.2.rst |
