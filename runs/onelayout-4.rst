@@ -6,7 +6,7 @@ misses on the one layout: hold at three clk_ring paths (-0.023 ns), clk_dsp
 skew with the SRAM clock pins counted (0.620 ns against 0.6 ns) and
 utilization (54.9% at placement against 52 +- 2). This record covers the
 two ECO steps that were added for the first two, tried on run 3's routed
-database, and three syntheses that were tried for the third.
+database, and four syntheses that were tried for the third.
 
 The flow before the ECO is deterministic at its fixed thread counts: the
 stopped first start of release run 4 (commit 6020dca) wrote a placed
@@ -90,8 +90,8 @@ least 0.70 ns of setup slack before the cut (the step allowed 0.550 to
 0.617 ns over its 0.15 ns margin), and no register input went under the
 hold bar.
 
-Utilization: three syntheses
-----------------------------
+Utilization: four syntheses
+---------------------------
 
 The placed cell area is 1,143,956 um2; the floorplan check's 54% needs
 1,115,939 um2 or less in release 1.3's core. Flip-flops are 633,012 um2
@@ -102,9 +102,11 @@ Against release 1.3's synthesis the wrapped-operator synthesis holds
 
 The flow maps the logic around the wrapped operators with its delay script
 (five rounds of SOP balancing); the operators keep a script of their own.
-Three scripts for that logic were tried, in the helper variant ``dual_ops``
+Four mappings of that logic were tried, in the helper variant ``dual_ops``
 of scratch clones, through a synthesis wrapper that sets the top module's
-ABC9 script the way the flow sets the operators':
+ABC9 script the way the flow sets the operators'. The fourth keeps the
+units with paths under 0.6 ns of setup slack (runs/release-1.5-paths.txt)
+on the delay script, so that only the rest is mapped for area:
 
 .. list-table::
    :header-rows: 1
@@ -125,9 +127,16 @@ ABC9 script the way the flow sets the operators':
    * - ``&st; &dch -r; &nf -R 1000 -p -a``
      - 1,517,753 um2
      - not placed: 845 um2 below the area script
+   * - the area script, with the frame input, FIR, FFT, derotator and
+       lanes kept as modules of their own on the delay script
+     - 1,568,579 um2
+     - placed 55.69%: kept apart, these units lose more to the module
+       boundaries than the area script saves elsewhere
 
-Only the area script reaches the bar, and only to its last digit, while it
-gives back the frame counter's fix (finding R5) and the hand-off margin.
+Only the area script over the whole top module reaches the bar, and only
+to its last digit, while it gives back the frame counter's fix (finding
+R5) and the hand-off margin; keeping the timing-critical units on the delay
+script loses the area again.
 Run 3's synthesis stays, and utilization stays open with this cause. The
 outline is release 1.3's (2,298.24 x 1,436.40 um), so the die area is
 unchanged. The wrapper script was not kept. ABC aborts with return code 134
@@ -147,4 +156,5 @@ Not done
 
 The area-script run was stopped in global routing once the tree stage had
 shown the frame counter miss, so its routed figures were not read. The
-other two syntheses were not placed.
+fourth was stopped after placement, and the other two syntheses were not
+placed.

@@ -480,7 +480,7 @@ Open
 ----
 
 * Utilization: 54.9% at placement against the floorplan check's 52 +- 2
-  (runs/onelayout-4.rst has the three syntheses tried and the cause). It
+  (runs/onelayout-4.rst has the four syntheses tried and the cause). It
   is the one row of signoff/pending.
 * Power at 140 MHz is 0.15 mW under its 80 mW goal, and macro power is
   higher at 140 than at 160 MHz; the second was not looked into.

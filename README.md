@@ -73,9 +73,11 @@ Open (signoff/pending and runs/release-1.5.rst):
 - Utilization is 54.9% at placement against the floorplan check's 52 +- 2,
   in release 1.3's outline, so the die area is release 1.3's. The
   wrapped-operator synthesis holds 77,375 um2 more logic than release
-  1.3's. Three mappings of the logic around the operators were tried; the
+  1.3's. Four mappings of the logic around the operators were tried; the
   only one that reaches 54.0% (ABC's area script) takes the frame counter
-  back to -0.72 ns at the tree stage (runs/onelayout-4.rst). CI places
+  back to -0.72 ns at the tree stage, and the same script with the
+  timing-critical units kept on the delay script places at 55.7%
+  (runs/onelayout-4.rst). CI places
   release 1.3's layout, as in release 1.4.
 - Power at 140 MHz is 0.15 mW under its 80 mW goal.
 - ABC aborts (return code 134) while mapping the top module in the wrapped
