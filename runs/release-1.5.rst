@@ -473,8 +473,9 @@ CI
 ``.ci/run`` on a clean clone of d302f34 with an empty HOME: 6 passed, 0
 failed, in 16 minutes (model, function checks with the 160 MHz
 configuration, release 1.3's placement with its checks, the early sign-off
-run, and the planted faults of the floorplan and margin checks). It had
-passed in the same way at 51a841d and cb66978.
+run, and the planted faults of the floorplan and margin checks), and again
+at 07ec91b, the records' commit (15 minutes). It had passed in the same way
+at 51a841d and cb66978.
 
 Open
 ----
